@@ -23,17 +23,23 @@ proc report_stage {label} {
 
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
-# The hold margin leaves room for the top's flat timing, which reads hold inside a block a few ps worse.
+# router hook
+# The repair itself is the router's own, so it stands with the tool bindings.
+source [file join [file dirname [file dirname [file normalize [info script]]]] tools pnr_eco.tcl]
+
+# Sign-off read FF hold 1.7 ps below this stage's figure on run 07, and the top's flat timing
+# reads hold inside a block 4 to 6 ps worse again, so hold is repaired to 8 ps here.
 set eco_setup_margin 0
-set eco_hold_margin 3
-repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args $extract_args -route_args [list -output_drc $layout_dir/5_eco_drc.rpt]
+set eco_hold_margin 8
+eco_repair_routed $eco_setup_margin $eco_hold_margin $extract_args $layout_dir/5_eco_drc.rpt
 
 # Patches of the router are lost in extraction, so the database is saved first.
-detailed_route -check_only -output_drc $layout_dir/5_eco_drc.rpt
+eco_route_check $layout_dir/5_eco_drc.rpt
 check_antennas -report_file $layout_dir/5_eco_antenna.rpt
 global_connect
 save_stage 5_eco
 
-extract_parasitics -for_timing {*}$extract_args
+extract_parasitics {*}$extract_args
+write_spef $layout_dir/5_eco.spef
+read_spef $layout_dir/5_eco.spef
 report_stage "after ECO"

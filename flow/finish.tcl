@@ -1,6 +1,6 @@
 # Finish: fillers, final database, DEF and netlist, then extracted timing and SPEF
 
-set from_stage 5_eco
+set from_stage 5_reserved
 set corners {ss ff}
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -32,8 +32,9 @@ save_stage 6_final
 write_verilog $layout_dir/6_final.v
 
 # extracted timing
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/6_final.spef
+read_spef $layout_dir/6_final.spef
 set timing_report $layout_dir/6_final_timing.rpt
 report_checks -path_delay max -group_path_count 10 -corner ss -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $timing_report

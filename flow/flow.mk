@@ -11,7 +11,7 @@ LAYOUT_SDC     ?= constraints/rtu_func.sdc
 layout_env    = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS)
 layout_common = flow/settings.tcl flow/setup.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl
 
-.PHONY: floorplan place cts route eco finish gds power-sources layout-check layout-check-bad \
+.PHONY: floorplan place cts route eco eco-reserved finish gds power-sources layout-check layout-check-bad \
 	layout-check-routed layout-check-routed-bad layout-picture layout-help signoff
 
 layout-help:
@@ -23,6 +23,7 @@ layout-help:
 	@echo "make cts              clock tree, scan chains in tree order, setup and hold repair"
 	@echo "make route            global route with repair, detailed route"
 	@echo "make eco              repair on extracted wires of the routed design, touched nets routed again"
+	@echo "make eco-reserved     sizing for the top's wires on the reserved M7 tracks, touched nets routed again"
 	@echo "make finish           fillers, $(LAYOUT_DIR)/6_final.{odb,def,v,spef}"
 	@echo "make gds              $(LAYOUT_DIR)/6_final.gds"
 	@echo "make power-sources    $(POWER_SOURCES), the IR feed points under the top's M8 straps"
@@ -121,7 +122,7 @@ route: $(LAYOUT_DIR)/5_route.odb
 
 # ECO
 $(LAYOUT_DIR)/5_eco.sha256: $(LAYOUT_DIR)/5_route.odb FORCE
-	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $< $(layout_common) flow/eco.tcl; })
+	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $< $(layout_common) flow/eco.tcl tools/pnr_eco.tcl; })
 
 $(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/5_eco.sha256
 	$(layout_env) $(call pnr_run,flow/eco.tcl,$(LAYOUT_DIR)/5_eco.log)
@@ -129,8 +130,23 @@ $(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/5_eco.sha256
 
 eco: $(LAYOUT_DIR)/5_eco.odb
 
+# ECO for the top's wires on the reserved M7 tracks
+# Sizes the cells of the paths that miss on the filled extraction with doubled coupling, and routes
+# the touched nets again. Its rounds keep their extractions in $(LAYOUT_DIR)/5_reserved.
+reserved_eco_scripts = flow/eco_reserved.tcl flow/reserved_fill.tcl flow/reserved_extract.tcl \
+	scripts/double_coupling.py tools/pnr_eco_reserved.tcl
+
+$(LAYOUT_DIR)/5_reserved.sha256: $(LAYOUT_DIR)/5_eco.odb FORCE
+	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $< $(layout_common) $(reserved_eco_scripts); })
+
+$(LAYOUT_DIR)/5_reserved.odb: $(LAYOUT_DIR)/5_reserved.sha256
+	$(layout_env) $(call pnr_run,flow/eco_reserved.tcl,$(LAYOUT_DIR)/5_reserved.log)
+	@grep -E '^eco: ' $(LAYOUT_DIR)/5_reserved.log
+
+eco-reserved: $(LAYOUT_DIR)/5_reserved.odb
+
 # finish
-$(LAYOUT_DIR)/6_final.sha256: $(LAYOUT_DIR)/5_eco.odb FORCE
+$(LAYOUT_DIR)/6_final.sha256: $(LAYOUT_DIR)/5_reserved.odb FORCE
 	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $< $(layout_common) flow/finish.tcl; })
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha256
@@ -194,15 +210,18 @@ layout-check-routed-bad: $(LAYOUT_DIR)/6_final.odb
 # writes the IR feed points and then the whole sign-off, which takes 20 minutes or more.
 # The project's own checks run after the layout, and sign-off runs whatever they found; the target
 # fails at the end if any of them failed.
+# The run's verdict is added to runs/signoff.csv unless SIGNOFF_ARGS says otherwise.
+SIGNOFF_ARGS ?= --record
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds power-sources
 	failed=0; \
-	for check in layout-check layout-check-routed scan-sim xcheck reserved-timing eco-reserved; do \
+	for check in layout-check layout-check-routed scan-sim xcheck reserved-timing; do \
 	  $(MAKE) $$check || { echo "own check failed: $$check"; failed=1; }; \
 	done; \
 	python3 scripts/vt_share.py $(LAYOUT_DIR)/6_final.def || failed=1; \
-	signoff run signoff/rtu.toml -j $(THREADS) || failed=1; \
+	signoff run signoff/rtu.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	exit $$failed
 
 # timing with the top's wires on the reserved M7 tracks
@@ -251,19 +270,6 @@ reserved-timing-bad: $(RESERVED_DIR)/6_final.spef $(reserved_filled)
 	    cat $(RESERVED_DIR)/bad/refusal.txt; \
 	done
 
-# ECO for the top's wires on the reserved M7 tracks
-# Sizes the cells of the paths that miss on the filled extraction with doubled coupling, routes the
-# touched nets again, and leaves its database beside the final one (build/layout/7_reserved).
-RESERVED_ECO_DIR ?= $(LAYOUT_DIR)/7_reserved
-
-$(RESERVED_ECO_DIR)/eco.sha256: $(LAYOUT_DIR)/6_final.odb FORCE
-	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $< $(layout_common) flow/eco_reserved.tcl flow/reserved_fill.tcl flow/reserved_extract.tcl scripts/double_coupling.py; })
-
-$(RESERVED_ECO_DIR)/6_final.odb: $(RESERVED_ECO_DIR)/eco.sha256
-	$(layout_env) ECO_DIR=$(RESERVED_ECO_DIR) $(call pnr_run,flow/eco_reserved.tcl,$(RESERVED_ECO_DIR)/eco.log)
-
-.PHONY: eco-reserved
-eco-reserved: $(RESERVED_ECO_DIR)/6_final.odb
 
 # hand-off views
 # Each corner's Liberty and SPEF come from a session of their own, and the SS session also writes the
