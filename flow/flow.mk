@@ -286,8 +286,11 @@ $(handoff_sdc): $(LAYOUT_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
+handoff_filled_ss = $(RESERVED_DIR)/6_final_filled_x2.spef
+
+$(HANDOFF_DIR)/rtu_ss.lib $(HANDOFF_DIR)/rtu_ss.spef: $(RESERVED_DIR)/6_final_filled_x2.spef
 $(HANDOFF_DIR)/rtu_%.lib $(HANDOFF_DIR)/rtu_%.spef: $(LAYOUT_DIR)/6_final.odb $(handoff_sdc) flow/handoff.tcl flow/settings.tcl
-	$(layout_env) SDC=$(handoff_sdc) CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(layout_env) SDC=$(handoff_sdc) CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) FILLED_SPEF=$(handoff_filled_$*) \
 	    $(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$*.log)
 	@grep '^handoff: .* slack' $(HANDOFF_DIR)/handoff_$*.log
 

@@ -37,6 +37,17 @@ foreach delay {max min} {
     puts [format "handoff: %s worst %s slack %.1f ps" $corner $delay [get_property $path slack]]
 }
 
+# reserved tracks filled
+# The SS model is timed with a wire on every reserved M7 track and that coupling counted twice, so
+# that its arcs hold for every copy in the chip. The top's own wires are not in the SPEF above.
+if {[info exists ::env(FILLED_SPEF)] && $::env(FILLED_SPEF) ne ""} {
+    suppress_message STA 1650
+    read_spef $::env(FILLED_SPEF)
+    set path [lindex [find_timing_paths -path_delay max] 0]
+    puts [format "handoff: %s worst max slack %.1f ps with the reserved tracks filled" $corner \
+        [get_property $path slack]]
+}
+
 # timing model
 write_timing_model -library_name rtu_$corner -cell_name rtu $handoff_dir/rtu_$corner.lib
 puts "handoff: wrote $handoff_dir/rtu_$corner.lib and $spef"
