@@ -40,10 +40,11 @@ block's wires on the neighbouring tracks. Between two reserved tracks the block
 itself uses only minimum-width wires and straps. The block's LEF obstructs M1
 to M6 and the unreserved M7 tracks, and leaves every reserved track open.
 
-The block is to be closed with a minimum-width wire on every reserved track and
-that wire's coupling counted twice for setup, so that the top may fill them all
-with switching buses. This extraction corner is open until the block is routed
-(RTU design review, R15).
+The block is closed with a minimum-width wire on every reserved track and that
+wire's coupling counted twice for setup, so that the top may fill them all with
+switching buses (RTU design review, R15). On the layout of run 11 setup at SS is
++10.7 ps in that case and +30.1 ps with the tracks empty, both at the flow's
+extraction.
 
 Power
 -----
@@ -151,7 +152,8 @@ LEF             ``make handoff``         Size, signal pins on the west and east 
                                          unreserved M7 tracks
 Liberty SS      ``make handoff``         Timing at SS, 0.63 V, 100 C, written with no
                 (``rtu_ss.lib``)         driving cell on the inputs, so the top's own
-                                         driver counts
+                                         driver counts, and timed with a wire on every
+                                         reserved M7 track, its coupling counted twice
 Liberty FF      ``make handoff``         The same at FF, 0.77 V, 0 C, for hold
                 (``rtu_ff.lib``)
 Netlist         ``make handoff``         The routed Verilog netlist, with scan chains
@@ -166,6 +168,13 @@ SDC             ``make handoff``         Constraints of the ``func`` mode, witho
 The views are written into build/handoff/, each corner's Liberty and SPEF in a
 session of its own, and ``make handoff`` then checks them against the netlist and
 the die. The platform's extraction rules hold one process model, so the two SPEF
-files carry the same values up to rounding. The SDC still sources the sign-off's helper for the
-mean clock arrival. Not yet built are the SPEF with the reserved tracks filled
-(R15), an SS Liberty made from it, and the ``shift`` constraints.
+files carry the same values up to rounding.
+
+The SS Liberty covers both states of the reserved tracks, because filling them
+only adds capacitance. Its arcs are the block's setup view for every copy. The
+SPEF files keep the reserved tracks empty, since the top extracts its own wires
+there and adds their coupling itself. The FF Liberty comes from the block's own
+extraction. Hold at FF reads +11.6 ps on both extractions (run 11).
+
+The SDC still sources the sign-off's helper for the mean clock arrival, so it
+does not stand alone at the top. The ``shift`` constraints are not handed over.
