@@ -196,9 +196,8 @@ gave.
        figures.
      - A second extraction with a minimum-width wire on every reserved M7
        track, whose coupling to those wires counts twice for setup. Timing
-       must close on both extractions. A sizing ECO on the routed layout
-       closes the filled case.
-     - ``make reserved-timing``: -35.0 ps at SS (17 endpoints) on run 07.
-       The scripted sizing ECO (``make eco-reserved``, 9 cells) brings it to
-       +10.6 ps with normal timing unchanged. Open until that layout has been
-       through sign-off.
+       must close on both extractions. A sizing stage after routing closes
+       the filled case, and the SS Liberty handed over is timed on it.
+     - ``make reserved-timing``: -35.0 ps at SS (17 endpoints) on run 07,
+       before the sizing stage. On run 11, with the stage in the flow (9
+       cells sized), +10.7 ps filled and +30.1 ps empty.

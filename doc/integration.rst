@@ -176,5 +176,7 @@ SPEF files keep the reserved tracks empty, since the top extracts its own wires
 there and adds their coupling itself. The FF Liberty comes from the block's own
 extraction. Hold at FF reads +11.6 ps on both extractions (run 11).
 
-The SDC still sources the sign-off's helper for the mean clock arrival, so it
-does not stand alone at the top. The ``shift`` constraints are not handed over.
+The SDC is written by the SS session as it was timed. The port delays count
+from the clock pin of a register at the tree's mean arrival, named in the file,
+and the SDC needs no script of ours. The ``shift`` constraints are not handed
+over.

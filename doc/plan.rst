@@ -501,6 +501,11 @@ lie -25 to +17 ps from the registers' mean. Without that, the SRAMs were
 clocked a gate delay late and every SRAM input wanted about 110 ps of hold
 buffers (RTU runs, runs 03 and 05).
 
+Hold is repaired at FF to a margin of 8 ps on the routed, extracted layout.
+Sign-off reads hold about 2 ps below the flow's extraction, and the top's flat
+timing can read hold inside a block a few ps worse again, so the block keeps
+that much in hand.
+
 Scan
 ----
 
@@ -624,6 +629,13 @@ are 0.192 um apart, centre to centre, and after the spacing to each of them
 0.096 um is left, while the next width in the technology LEF's table is
 0.160 um.
 
+Timing is closed on two extractions of the routed block: its own, with the
+reserved tracks empty, and one with a minimum-width wire on every reserved
+track whose coupling to the block's wires counts twice for setup at SS, since
+the top's bus may switch the other way. After routing, a sizing stage upsizes
+drivers on the paths that miss in the second case until they have 10 ps in
+hand, within their cell family and Vt, and routes the touched nets again.
+
 The power grid runs from the M1 and M2 rails through M5 and M6 straps to
 minimum-width M7 straps on unreserved tracks, which are the block's power pins.
 
@@ -667,8 +679,8 @@ logic, but they would have to run at about 88% of their conflict ceiling of
 about 2.27 requests per cycle, against 76% for four lanes.
 
 The planned 50,000 cells were far off, and the planned size is corrected here
-to about 97,000 synthesized cells and 117,000 placed cells, which includes the
-scan-enable tree, the clock tree and about 4,500 hold buffers. The difference
+to about 97,000 synthesized cells and 119,000 placed cells, which includes the
+scan-enable tree, the clock tree and about 8,500 hold buffers. The difference
 is storage. Counting only the registers that the units above must hold:
 
 =============================================================  ===============
@@ -776,7 +788,7 @@ Known weaknesses
 * The scan simulation shifts with zero delays and does not test capture.
 * The placed-netlist proof reads the kit's scan flops through a restated copy of
   their Liberty, checked by truth table against the kit's.
-* Hold at FF has 3.9 ps of margin at sign-off, and the flat timing of the top
-  was not run.
+* Hold at FF has 11.2 ps of margin at sign-off (run 11), but the flat timing of
+  the top was not run.
 * Power and IR drop rest on the SRAMs' typical-only views and the 1.2 mW per
   macro, and are estimates.

@@ -276,21 +276,27 @@ reserved-timing-bad: $(RESERVED_DIR)/6_final.spef $(reserved_filled)
 # raw abstract. The views are timed from the SDC without its driving cells, which is the one handed off.
 HANDOFF_DIR ?= $(BUILD)/handoff
 handoff_sdc = $(HANDOFF_DIR)/rtu_func.sdc
+handoff_source_sdc = $(HANDOFF_DIR)/source/rtu_func.sdc
 handoff_views = $(addprefix $(HANDOFF_DIR)/,rtu.gds rtu.v rtu_func.sdc rtu_ss.spef rtu_ff.spef rtu.lef rtu_ss.lib rtu_ff.lib)
 handoff_check = python3 scripts/check_handoff.py --def $(LAYOUT_DIR)/6_final.def --netlist $(HANDOFF_DIR)/rtu.v \
-	--sdc $(handoff_sdc) --lef $(1) --slow $(2) --fast $(3)
+	--sdc $(if $(4),$(4),$(handoff_sdc)) --lef $(1) --slow $(2) --fast $(3)
 
 .PHONY: handoff handoff-check-bad
 
-$(handoff_sdc): $(LAYOUT_SDC)
+$(handoff_source_sdc): $(LAYOUT_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
+
+# The SS session writes the SDC as timed, with the clock arrivals of the built tree resolved, so that
+# it stands without the helper that the source SDC calls.
+$(handoff_sdc): $(HANDOFF_DIR)/rtu_ss.lib
+	test -f $@ && touch $@
 
 handoff_filled_ss = $(RESERVED_DIR)/6_final_filled_x2.spef
 
 $(HANDOFF_DIR)/rtu_ss.lib $(HANDOFF_DIR)/rtu_ss.spef: $(RESERVED_DIR)/6_final_filled_x2.spef
-$(HANDOFF_DIR)/rtu_%.lib $(HANDOFF_DIR)/rtu_%.spef: $(LAYOUT_DIR)/6_final.odb $(handoff_sdc) flow/handoff.tcl flow/settings.tcl
-	$(layout_env) SDC=$(handoff_sdc) CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) FILLED_SPEF=$(handoff_filled_$*) \
+$(HANDOFF_DIR)/rtu_%.lib $(HANDOFF_DIR)/rtu_%.spef: $(LAYOUT_DIR)/6_final.odb $(handoff_source_sdc) flow/handoff.tcl flow/settings.tcl
+	$(layout_env) SDC=$(handoff_source_sdc) CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) FILLED_SPEF=$(handoff_filled_$*) \
 	    $(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$*.log)
 	@grep '^handoff: .* slack' $(HANDOFF_DIR)/handoff_$*.log
 
@@ -311,16 +317,17 @@ handoff: $(handoff_views)
 	@grep -E '^PASS (lef/m7_reserved|corners)|^check_handoff' $(HANDOFF_DIR)/check.log
 
 # The check must refuse the raw abstract, whose M7 blockage covers the reserved tracks, an abstract
-# without one pin, and the SS Liberty handed in as the FF one.
+# without one pin, the SS Liberty handed in as the FF one, and the source SDC, which calls a helper.
 handoff-check-bad: handoff
 	@mkdir -p $(HANDOFF_DIR)/bad
 	awk '/^  PIN leaf_valid$$/ { skip = 1 } !skip { print } /^  END leaf_valid$$/ { skip = 0 }' \
 	    $(HANDOFF_DIR)/rtu.lef > $(HANDOFF_DIR)/bad/pin.lef
 	@for case in "raw $(HANDOFF_DIR)/rtu_raw.lef $(HANDOFF_DIR)/rtu_ff.lib lef/m7_reserved" \
 	             "pin $(HANDOFF_DIR)/bad/pin.lef $(HANDOFF_DIR)/rtu_ff.lib lef/pins" \
-	             "corner $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ss.lib corners/clock_to_output"; do \
+	             "corner $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ss.lib corners/clock_to_output" \
+	             "sdc $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ff.lib sdc/standalone $(handoff_source_sdc)"; do \
 	    set -- $$case; \
-	    if $(call handoff_check,$$2,$(HANDOFF_DIR)/rtu_ss.lib,$$3) > $(HANDOFF_DIR)/bad/$$1.log; then \
+	    if $(call handoff_check,$$2,$(HANDOFF_DIR)/rtu_ss.lib,$$3,$${5:-$(handoff_sdc)}) > $(HANDOFF_DIR)/bad/$$1.log; then \
 	        echo "$$1: the check passed a broken view"; exit 1; fi; \
 	    grep -q "^FAIL $$4:" $(HANDOFF_DIR)/bad/$$1.log || { echo "$$1: failed, but not on $$4"; exit 1; }; \
 	    echo "$$1: `grep -m1 "^FAIL $$4:" $(HANDOFF_DIR)/bad/$$1.log | cut -c1-150`"; \

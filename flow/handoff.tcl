@@ -31,6 +31,9 @@ report_parasitic_annotation
 # driver into every arc and the top brings its own.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+if {$corner eq "ss"} {
+    write_sdc -no_timestamp $handoff_dir/rtu_func.sdc
+}
 
 foreach delay {max min} {
     set path [lindex [find_timing_paths -path_delay $delay] 0]

@@ -93,6 +93,30 @@ def constant_ports(path):
     return set(re.findall(r"set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\s\}\]]+)", text))
 
 
+def check_sdc(report, path, ports, constants):
+    """The SDC must be plain constraints that a top can read without the block's scripts."""
+    with open(path) as handle:
+        lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    # Names in braces are literal, and the netlist's register names hold a $.
+    scripted = [line for line in lines
+                if re.match(r"(source|proc|package|namespace|if|foreach|set)\s", line)
+                or "$" in re.sub(r"\{[^{}]*\}", "", line)]
+    report.check("sdc/standalone", not scripted,
+                 f"{len(lines)} lines, {len(scripted)} that run or call scripts, such as {scripted[:2]}")
+
+    clocks = [line for line in lines if re.match(r"create_clock\s.*\[get_ports \{?clk\}?\]", line)]
+    delayed = {}
+    for line in lines:
+        match = re.match(r"set_(input|output)_delay\s.*-(max|min)\s.*\[get_ports (?:\{([^}]+)\}|(\S+))\]$", line)
+        if match:
+            delayed.setdefault(match.group(3) or match.group(4), set()).add(match.group(2))
+    wanted = [port for port in ports if port != "clk" and port not in constants]
+    missing = [port for port in wanted if delayed.get(port) != {"max", "min"}]
+    report.check("sdc/ports", len(clocks) == 1 and not missing,
+                 f"clock clk defined {len(clocks)} times, {len(wanted) - len(missing)} of {len(wanted)} "
+                 f"ports with max and min delays, without: {missing[:3]}")
+
+
 def read_lef(path):
     """Returns the size in nm, {pin: (direction, use, [(layer, rect)])} and [(layer, rect)] of OBS."""
     size = None
@@ -288,6 +312,7 @@ def main():
     constants = constant_ports(args.sdc)
     tied = tied_outputs(args.netlist, [port for port in ports if ports[port] == "output"])
     check_lef(report, args, die, ports)
+    check_sdc(report, args.sdc, ports, constants)
     slow = check_liberty(report, "lib_ss", args.slow, ports, constants, tied)
     fast = check_liberty(report, "lib_ff", args.fast, ports, constants, tied)
 
