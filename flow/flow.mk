@@ -19,7 +19,7 @@ layout-help:
 	@echo "make place            global placement, scan stitching, repair and detailed placement"
 	@echo "make layout-check     hold the floorplan and the placed design to their targets"
 	@echo "make layout-check-bad show that the check fails on a turned macro, a moved strap and a lost blockage"
-	@echo "make layout-picture   $(LAYOUT_DIR)/rtu_place.png"
+	@echo "make layout-picture   $(LAYOUT_DIR)/rtu_place.png and rtu_final.png"
 	@echo "make cts              clock tree, scan chains in tree order, setup and hold repair"
 	@echo "make route            global route with repair, detailed route"
 	@echo "make eco              repair on extracted wires of the routed design, touched nets routed again"
@@ -97,7 +97,18 @@ $(LAYOUT_DIR)/rtu_place.png: $(LAYOUT_DIR)/4_place.odb scripts/layout_picture.tc
 	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
-layout-picture: $(LAYOUT_DIR)/rtu_place.png
+# The routed picture is the one in doc/images.
+$(LAYOUT_DIR)/rtu_final.png: $(LAYOUT_DIR)/6_final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_final.def PNG=$@ \
+	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/picture_final.log; exit 1; }
+
+layout-picture: $(LAYOUT_DIR)/rtu_place.png $(LAYOUT_DIR)/rtu_final.png
+
+# The README's picture, a reduced copy of the routed one
+.PHONY: doc-picture
+doc-picture: $(LAYOUT_DIR)/rtu_final.png
+	convert $< -resize 420x -colors 256 doc/images/rtu_layout.png
 
 # clock tree
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb FORCE
