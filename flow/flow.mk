@@ -221,8 +221,9 @@ layout-check-routed-bad: $(LAYOUT_DIR)/6_final.odb
 # writes the IR feed points and then the whole sign-off, which takes 20 minutes or more.
 # The project's own checks run after the layout, and sign-off runs whatever they found; the target
 # fails at the end if any of them failed.
-# The run's verdict is added to runs/signoff.csv unless SIGNOFF_ARGS says otherwise.
-SIGNOFF_ARGS ?= --record
+# The run's figures are compared with runs/signoff.csv. After a change that moves them on purpose,
+# SIGNOFF_ARGS=--record writes them anew, and the file is committed.
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) synth
