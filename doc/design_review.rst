@@ -66,7 +66,7 @@ gave.
        end of cycle 0.
      - Placed timing at SS on the head, arbiter, grant and head path, and
        ``+test=workload``. Setup at SS on the routed, extracted layout is
-       +37.4 ps over all paths (sign-off on run 07), and the workload reaches
+       +37.3 ps over all paths (sign-off, run 12), and the workload reaches
        2.228 node steps per cycle.
    * - R5
      - High
@@ -132,7 +132,7 @@ gave.
        MY at x offsets that are multiples of 0.192 um.
      - The floorplan check's M7 reservation test on the routed layout and on
        its mirror (``make layout-check-routed``, which fails on a copy with
-       one M7 wire on a reserved track). Passes on run 07.
+       one M7 wire on a reserved track). Passes on runs 07 and 11.
    * - R11
      - Medium
      - Three lanes have three ray-store banks, and reaching 2.0 steps per
@@ -149,7 +149,8 @@ gave.
        share is the customer's. The block is fed only where the top's M8
        straps cross its M7 straps, at the pitch that the RTU integration notes
        assume.
-     - Sign-off's IR check fed at those points: 0.27% (1.9 mV) on run 07.
+     - Sign-off's IR check fed at those points: 0.27% (1.9 mV) on runs 07
+       and 11.
    * - R13
      - High
      - Lanes 0, 1 and 2 each walk ten even-numbered rays that push on three

@@ -17,7 +17,7 @@ Run  Change                  Stage reached     WNS       TNS     Hold         Ov
 08   whole sign-off of 07    sign-off          +37.4     0       +3.9         n/a           0      33,601      117,142
 09   reserved M7 filled      timing, ECO       -35.0     -191.2  +5.6         n/a           0      33,602      117,142
 10   timing audit of 07      sign-off checks   n/a       n/a     n/a          n/a           n/a    33,601      117,142
-11   hold 8 ps, sizing stage routed, GDS       +30.1     0       +11.6        64            0      33,721      118,687
+11   hold margin, sizing     routed, GDS       +30.1     0       +11.6        64            0      33,721      118,687
 12   make signoff of 11      sign-off          +37.3     0       +11.2        n/a           0      33,721      118,687
 ===  ======================  ================  ========  ======  ===========  ============  =====  ==========  =======
 
