@@ -19,6 +19,7 @@ Run  Change                  Stage reached     WNS       TNS     Hold         Ov
 10   timing audit of 07      sign-off checks   n/a       n/a     n/a          n/a           n/a    33,601      117,142
 11   hold margin, sizing     routed, GDS       +30.1     0       +11.6        64            0      33,721      118,687
 12   make signoff of 11      sign-off          +37.3     0       +11.2        n/a           0      33,721      118,687
+13   make signoff, compared  sign-off, PASS    +37.3     0       +11.2        n/a           0      33,721      118,687
 ===  ======================  ================  ========  ======  ===========  ============  =====  ==========  =======
 
 Each run has a short record of its own in this folder.
