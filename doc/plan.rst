@@ -771,6 +771,10 @@ the SLVT count, and timing with wires on the reserved M7 tracks (``make
 reserved-timing``). Each was seen to fail on a broken input. The RTU design
 review lists the run that covers each of its findings.
 
+``make signoff`` builds the layout, runs these checks and then the sign-off
+command, whose figures are compared with ``runs/signoff.csv``. On the layout of
+run 11 it gave SIGNOFF PASS (RTU runs, run 13).
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
