@@ -130,43 +130,108 @@ puts [format "clock: registers at %.1f ps on average at SS, SRAMs from that: %s 
 # scan chains in tree order
 # Stitched by place alone, neighbours in a chain hang on different branches of the tree, and
 # the derates on the branches they do not share take nearly every link below hold. The flops are
-# now listed in the order of a walk through the tree, each branch after the nearest one before
-# it, and the list is cut into the chains, which go to the scan pins by height. Neighbours then
-# share their leaf or at least a close branch.
-proc tree_walk {net x y} {
-    set flops {}
-    set branches {}
+# now listed in the order of a walk through the tree, and the list is cut into the chains, which
+# go to the scan pins by height. Neighbours then share their leaf or at least a close branch.
+# At each branch the walk visits the flops and the branches below it along a short path: nearest
+# first, then shortened by 2-opt, with each branch standing at the centre of its flops. The
+# nearest-first order alone left about 2,900 links over 20 um (130 mm of wire), many of them
+# across the node banks.
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc tree_items {net} {
+    global items_of centre_of
+    set items {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
         if {[$inst findITerm SI] ne "NULL"} {
-            lappend flops [list {*}[center_of $inst] $inst]
+            lassign [center_of $inst] x y
+            lappend items [list $x $y $inst]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
         } elseif {![[$inst getMaster] isBlock]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend branches [list {*}[center_of $inst] [$output getNet]]
+                    set branch [$output getNet]
+                    tree_items $branch
+                    lassign $centre_of($branch) x y flops
+                    if {$flops > 0} {
+                        lappend items [list $x $y $branch]
+                        set sum_x [expr {$sum_x + $x * $flops}]
+                        set sum_y [expr {$sum_y + $y * $flops}]
+                        incr count $flops
+                    }
                 }
             }
         }
     }
-    set order {}
-    set pending [concat $flops $branches]
-    while {[llength $pending] > 0} {
+    set items_of($net) $items
+    set centre_of($net) [list [expr {$count ? $sum_x / $count : 0}] [expr {$count ? $sum_y / $count : 0}] $count]
+}
+
+proc short_path {start items} {
+    set path [list $start]
+    set here $start
+    while {[llength $items] > 0} {
         set best 0
         set best_distance {}
         set index 0
-        foreach item $pending {
-            set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
+        foreach item $items {
+            set step [distance $here $item]
+            if {$best_distance eq "" || $step < $best_distance} {
                 set best $index
-                set best_distance $distance
+                set best_distance $step
             }
             incr index
         }
-        lassign [lindex $pending $best] x y object
-        set pending [lreplace $pending $best $best]
+        set here [lindex $items $best]
+        set items [lreplace $items $best $best]
+        lappend path $here
+    }
+
+    # 2-opt on the open path; the start stays first
+    set count [llength $path]
+    for {set round 0} {$round < 20} {incr round} {
+        set changed 0
+        for {set i 0} {$i < $count - 2} {incr i} {
+            set a [lindex $path $i]
+            set b [lindex $path [expr {$i + 1}]]
+            for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+                set c [lindex $path $j]
+                set before [distance $a $b]
+                set after [distance $a $c]
+                if {$j + 1 < $count} {
+                    set d [lindex $path [expr {$j + 1}]]
+                    set before [expr {$before + [distance $c $d]}]
+                    set after [expr {$after + [distance $b $d]}]
+                }
+                if {$after < $before - 1} {
+                    set path [concat [lrange $path 0 $i] [lreverse [lrange $path [expr {$i + 1}] $j]] \
+                        [lrange $path [expr {$j + 1}] end]]
+                    set b [lindex $path [expr {$i + 1}]]
+                    set changed 1
+                }
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    lrange $path 1 end
+}
+
+proc tree_walk {net x y} {
+    set order {}
+    foreach item [short_path [list $x $y] $::items_of($net)] {
+        set object [lindex $item 2]
         if {[string match *dbNet* $object]} {
             set walked [tree_walk $object $x $y]
             lappend order {*}$walked
@@ -175,12 +240,14 @@ proc tree_walk {net x y} {
             }
         } else {
             lappend order $object
+            lassign $item x y
         }
     }
     return $order
 }
 
 set clock_net [[$block findBTerm clk] getNet]
+tree_items $clock_net
 set walk [tree_walk $clock_net 0 [expr {[[$block getDieArea] yMax] / 2}]]
 set flop_count 0
 foreach inst [$block getInsts] {
@@ -329,6 +396,20 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 puts "scan: $flop_count flops in $chain_count chains in clock tree order, $removed old link buffers removed"
+
+set link_length 0.0
+set long_links 0
+set previous [center_of [lindex $walk 0]]
+foreach flop [lrange $walk 1 end] {
+    set here [center_of $flop]
+    set step [expr {[distance $previous $here] / double($dbu)}]
+    set link_length [expr {$link_length + $step}]
+    if {$step > 20} {
+        incr long_links
+    }
+    set previous $here
+}
+puts [format "scan: links %.0f um in all, %d over 20 um" $link_length $long_links]
 
 report_clock_skew -digits 1
 save_stage 5_1_tree
