@@ -36,7 +36,10 @@ puts "M7: $blocked reserved-track blockages in place"
 foreach {layers adjustment} {M2-M3 0.25 M4-M5 0.2 M6-M7 0.1} {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_report_file $layout_dir/5_2_congestion.rpt -verbose
+# The router writes the congestion report only when some gcell edge is over its capacity.
+set congestion_report $layout_dir/5_2_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -49,9 +52,15 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
+file delete -force $congestion_report
 global_route -end_incremental
 global_connect
 check_placement
+if {![file exists $congestion_report]} {
+    set report [open $congestion_report w]
+    puts $report "# global route: no gcell edge over its capacity"
+    close $report
+}
 save_stage 5_2_grt
 
 estimate_parasitics -global_routing
