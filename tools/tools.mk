@@ -10,6 +10,9 @@ SIM_THREADS ?= 4
 # $(call sim_run,FILELIST,TOP,SEED,PLUSARGS)
 sim_run = $(SIM) sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3) $(4)
 
+# $(call sim_failed_assertions,LOG): the scope of each failed assertion in a simulator log, one a line
+sim_failed_assertions = grep -A1 'ProcAssertFail' $(1) | sed -n 's/.*Scope: //p'
+
 # Versions, for the content stamps of the stages
 synth_version = $(shell $(SYNTH) --version 2>&1 | head -1)
 equiv_version = $(shell $(EQUIV) --version 2>&1 | head -1)
