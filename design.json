@@ -62,7 +62,7 @@
       "+test=even_rays",
       "+test=one_bank",
       "+test=backpressure +seed=2",
-      "+test=reset_many +seed=3"
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/plan.rst",

@@ -36,6 +36,29 @@ module rtu_tb;
   localparam int RESET_NONE = 0;
   localparam int RESET_MID  = 1;
   localparam int RESET_MANY = 2;
+  localparam int RESET_PULSE = 3;
+
+  // Pulse plan: the kind of point a one-cycle reset waits for
+  localparam int PULSE_ANY   = 0;
+  localparam int PULSE_HIT   = 1;
+  localparam int PULSE_LEAF  = 2;
+  localparam int PULSE_PAIR  = 3;
+  localparam int PULSE_TRAIN = 4;
+  localparam int PULSE_BUSY  = 40;    // rays in the block that make heavy traffic
+  localparam int PULSE_NODE_RESETS = 3;
+
+  // Targets of the pulse plan: where its resets land
+  localparam int TARGET_STAGE       = 0;   // 0 to 11: a lane's loop cycle occupied in the reset cycle
+  localparam int TARGET_PARK        = 12;  // a park write in the reset cycle
+  localparam int TARGET_PARK_BEFORE = 13;  // a park write in the cycle before it
+  localparam int TARGET_RETURN      = 14;  // a ray written into an empty return FIFO in the cycle before it
+  localparam int TARGET_HIT         = 15;  // a hit word taken at edge k or k+1
+  localparam int TARGET_LEAF        = 16;  // a leaf word waiting at edge k or k+1
+  localparam int TARGET_NODES       = 17;  // a node-write packet taken at edge k or k+1
+  localparam int TARGET_PAIR        = 18;  // a pulse one cycle after the one before
+  localparam int TARGET_TRAIN       = 19;  // the third pulse of a row of them, each one cycle apart
+  localparam int TARGETS            = 20;
+  localparam int TARGET_INSIDE      = 15;  // targets below this one are seen inside the lanes
 
   // Random streams
   localparam int STREAM_DISPATCH = 0;
@@ -249,6 +272,24 @@ module rtu_tb;
   int  reset_trigger;
   int  mid_lengths [8] = '{1, 2, 1, 5, 3, 20, 1, 1};
 
+  // one-cycle pulses
+  int     pulse_kind;
+  int     pulse_chain_left;
+  int     pulse_chain;
+  longint pulse_high_edge;
+  int     pulse_node_row;
+  int     pulse_node_resets;
+  int     sink_hold;
+  int     pulses;
+  int     pulses_heavy;
+  int     target_count [TARGETS];
+
+`ifdef RTU_TB_LANE_PROBE
+  localparam bit LANE_PROBE = 1'b1;
+`else
+  localparam bit LANE_PROBE = 1'b0;
+`endif
+
   // protocol
   bit           leaf_held;
   logic [127:0] leaf_held_data;
@@ -345,6 +386,14 @@ module rtu_tb;
         res_ready_pct  = 90;
         hit_delay_max  = 6;
         reset_plan     = RESET_MANY;
+      end
+      "reset_pulse": begin
+        leaf_ready_pct = 80;
+        res_ready_pct  = 90;
+        hit_delay_max  = 4;
+        hit_reorder    = 1'b1;
+        slot_mode      = SLOT_RANDOM;
+        reset_plan     = RESET_PULSE;
       end
       "frame": begin
         disp_gap_pct   = 5;
@@ -450,8 +499,20 @@ module rtu_tb;
     reset_gap = 0;
     reset_wait = 0;
     resets_done = 0;
-    resets_planned = reset_plan == RESET_MID ? 7 : frame_count - 1;
+    resets_planned = reset_plan == RESET_MID ? 7 : reset_plan == RESET_PULSE ? 4 * frame_count : frame_count - 1;
     reset_trigger = 0;
+    pulse_kind = -1;
+    pulse_chain_left = 0;
+    pulse_chain = 0;
+    pulse_high_edge = -10;
+    pulse_node_row = -1;
+    pulse_node_resets = 0;
+    sink_hold = 0;
+    pulses = 0;
+    pulses_heavy = 0;
+    for (int target = 0; target < TARGETS; target++) begin
+      target_count[target] = 0;
+    end
     leaf_held = 1'b0;
     res_held = 1'b0;
     reuse_due = -1;
@@ -625,6 +686,7 @@ module rtu_tb;
     if (port_kind == PORT_NODES && (!rst_s0 || !rst_s1)) begin
       tree_in_dut = -1;
       row_next = 0;
+      target_count[TARGET_NODES]++;
     end
     port_kind = PORT_IDLE;
   endtask
@@ -674,6 +736,7 @@ module rtu_tb;
     last_progress = cycle;
     if (!rst_s0 || !rst_s1) begin
       words_at_reset++;
+      target_count[TARGET_HIT]++;
     end
     if (hit_stale) begin
       stale_pending[hit_slot] = 1'b0;
@@ -918,25 +981,52 @@ module rtu_tb;
     end
     leaf_ready <= chance(STREAM_SINK, leaf_ready_pct);
     res_ready <= chance(STREAM_SINK, res_ready_pct);
+
+    // a pulse aimed at a waiting leaf word keeps it waiting through edges k and k+1
+    if (sink_hold > 0) begin
+      sink_hold--;
+      leaf_ready <= 1'b0;
+    end
   endtask
 
   // Reset plans
   task automatic drive_reset();
+    bit started;
     if (reset_hold > 0) begin
       reset_hold--;
       rst_n <= reset_hold == 0;
       if (reset_hold == 0) begin
         reset_gap = reset_plan == RESET_MANY && chance(STREAM_RESET, 30) ? pick(STREAM_RESET, 0, 2)
                                                                            : pick(STREAM_RESET, 20, 250);
+        if (reset_plan == RESET_PULSE) begin
+          pulse_high_edge = cycle;
+          pulse_kind = -1;
+          reset_gap = pulse_chain_left > 0 ? 0 : pick(STREAM_RESET, 10, 120);
+        end
         reset_wait = 0;
       end
+      return;
+    end
+    if (reset_plan == RESET_PULSE && pulse_chain_left > 0) begin
+      pulse_chain_left--;
+      start_pulse();
       return;
     end
     if (reset_plan == RESET_NONE || resets_done >= resets_planned || frame_now >= frame_count - 1) begin
       return;
     end
+    if (reset_plan == RESET_PULSE) begin
+      drive_pulse_at_node_write(started);
+      if (started) begin
+        return;
+      end
+    end
     if (reset_gap > 0) begin
       reset_gap--;
+      return;
+    end
+    if (reset_plan == RESET_PULSE) begin
+      drive_pulse();
       return;
     end
     if (reset_plan == RESET_MID) begin
@@ -960,6 +1050,69 @@ module rtu_tb;
     if (tree_in_dut < 0 || (resets_done == 0 && !frame_started)) begin
       return;
     end
+    start_reset(1);
+  endtask
+
+  // Pulses: one cycle of rst_n low each, at points of heavy traffic chosen by kind, a few in the tree write,
+  // and pairs and rows of them one cycle apart. The reset count of the test goes by frames, as in reset_many.
+  task automatic drive_pulse_at_node_write(output bit started);
+    started = 1'b0;
+    if (pulse_node_resets >= PULSE_NODE_RESETS || port_kind != PORT_NODES) begin
+      return;
+    end
+    if (pulse_node_row < 0) begin
+      pulse_node_row = pick(STREAM_RESET, 1, TREE_NODES / 4 - 2);
+    end
+    if (row_next != pulse_node_row) begin
+      return;
+    end
+    pulse_node_row = -1;
+    pulse_node_resets++;
+    start_pulse();
+    started = 1'b1;
+  endtask
+
+  task automatic drive_pulse();
+    int draw_kind;
+    if (tree_in_dut < 0) begin
+      return;
+    end
+    if (pulse_kind < 0) begin
+      draw_kind = pick(STREAM_RESET, 0, 99);
+      pulse_kind = draw_kind < 50 ? PULSE_ANY : draw_kind < 65 ? PULSE_HIT : draw_kind < 80 ? PULSE_LEAF
+                 : draw_kind < 90 ? PULSE_PAIR : PULSE_TRAIN;
+    end
+
+    // heavy traffic first, then the point of the kind; a point that does not come in time is let go
+    reset_wait++;
+    if (reset_wait < 400) begin
+      if (busy_count < PULSE_BUSY) begin
+        return;
+      end
+      if (pulse_kind == PULSE_HIT && !(hit_slot >= 0 && !hit_stale)) begin
+        return;
+      end
+      if (pulse_kind == PULSE_LEAF && !leaf_held) begin
+        return;
+      end
+    end
+    if (pulse_kind == PULSE_LEAF) begin
+      sink_hold = 2;
+    end
+    pulse_chain_left = pulse_kind == PULSE_PAIR ? 1 : pulse_kind == PULSE_TRAIN ? pick(STREAM_RESET, 2, 4) : 0;
+    start_pulse();
+  endtask
+
+  task automatic start_pulse();
+    pulse_chain = cycle == pulse_high_edge + 1 ? pulse_chain + 1 : 1;
+    if (pulse_chain == 2) begin
+      target_count[TARGET_PAIR]++;
+    end
+    if (pulse_chain == 3) begin
+      target_count[TARGET_TRAIN]++;
+    end
+    pulses++;
+    pulses_heavy += int'(busy_count >= PULSE_BUSY);
     start_reset(1);
   endtask
 
@@ -1008,6 +1161,38 @@ module rtu_tb;
     end
   endtask
 
+  // Each target of the pulse plan must be hit at least once. The lanes' own are counted only with the probe.
+  function automatic string target_name(int target);
+    if (target < TARGET_STAGE + 12) begin
+      return $sformatf("loop cycle %0d occupied in the reset cycle", target - TARGET_STAGE);
+    end
+    case (target)
+      TARGET_PARK:        return "park write in the reset cycle";
+      TARGET_PARK_BEFORE: return "park write in the cycle before the reset cycle";
+      TARGET_RETURN:      return "ray into an empty return FIFO in the cycle before the reset cycle";
+      TARGET_HIT:         return "hit word taken at edge k or k+1";
+      TARGET_LEAF:        return "leaf word waiting at edge k or k+1";
+      TARGET_NODES:       return "node-write packet taken at edge k or k+1";
+      TARGET_PAIR:        return "pulse one cycle after the one before";
+      TARGET_TRAIN:       return "third pulse of a row, each one cycle apart";
+      default:            return "unknown";
+    endcase
+  endfunction
+
+  task automatic report_targets();
+    $display("pulses %0d, %0d of them with %0d or more rays in the block", pulses, pulses_heavy, PULSE_BUSY);
+    for (int target = 0; target < TARGETS; target++) begin
+      if (target < TARGET_INSIDE && !LANE_PROBE) begin
+        $display("TARGET %2d      - %s (not counted: no lane probe)", target, target_name(target));
+      end else begin
+        $display("TARGET %2d %6d %s", target, target_count[target], target_name(target));
+        if (target_count[target] == 0) begin
+          fail($sformatf("target %0d never hit: %s", target, target_name(target)));
+        end
+      end
+    end
+  endtask
+
   task automatic finish_run();
     real steps_per_cycle;
     int sent;
@@ -1052,6 +1237,9 @@ module rtu_tb;
     if (first_ray_cycle >= 0 && last_result_cycle >= first_ray_cycle) begin
       $display("FIGURE cycles %0d", last_result_cycle - first_ray_cycle + 1);
     end
+    if (reset_plan == RESET_PULSE) begin
+      report_targets();
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1061,11 +1249,62 @@ module rtu_tb;
     $finish;
   endtask
 
+  // Lane probe, for the target counts of the pulse plan only: nothing is checked on it, and nothing that the
+  // bench drives depends on it. The lanes' inside exists in the RTL alone, so make bench adds the probe with
+  // +define+RTU_TB_LANE_PROBE in its file list, and sign-off's runs, which also take netlists, go without it.
+  // A lane's reset lands in the first cycle in which its rst is high, the cycle before edge k+2.
+`ifdef RTU_TB_LANE_PROBE
+  localparam int PROBE_LANES = 4;
+
+  logic [PROBE_LANES-1:0]       probe_rst;
+  logic [PROBE_LANES-1:0][11:0] probe_stage;
+  logic [PROBE_LANES-1:0]       probe_park;
+  logic [PROBE_LANES-1:0]       probe_return;
+  bit                           probe_rst_q;
+  bit                           probe_park_q;
+  bit                           probe_return_q;
+
+  for (genvar lane = 0; lane < PROBE_LANES; lane++) begin : g_probe
+    assign probe_rst[lane]    = dut.g_lane[lane].u_lane.rst;
+    assign probe_stage[lane]  = {dut.g_lane[lane].u_lane.valid_q, dut.g_lane[lane].u_lane.head_valid};
+    assign probe_park[lane]   = dut.g_lane[lane].u_lane.park_write;
+    assign probe_return[lane] = dut.g_lane[lane].u_lane.return_write & ~dut.g_lane[lane].u_lane.return_valid;
+  end
+
+  initial begin
+    probe_rst_q = 1'b1;
+    probe_park_q = 1'b0;
+    probe_return_q = 1'b0;
+  end
+
+  task automatic count_lane_targets();
+    logic [11:0] stages;
+    if ((|probe_rst) && !probe_rst_q) begin
+      stages = '0;
+      for (int lane = 0; lane < PROBE_LANES; lane++) begin
+        stages |= probe_stage[lane];
+      end
+      for (int stage = 0; stage < 12; stage++) begin
+        target_count[TARGET_STAGE + stage] += int'(stages[stage]);
+      end
+      target_count[TARGET_PARK] += int'(|probe_park);
+      target_count[TARGET_PARK_BEFORE] += int'(probe_park_q);
+      target_count[TARGET_RETURN] += int'(probe_return_q);
+    end
+    probe_rst_q = |probe_rst;
+    probe_park_q = |probe_park;
+    probe_return_q = |probe_return;
+  endtask
+`endif
+
   // One edge: sample what moved, check it, then drive the next cycle
   always @(posedge clk) begin
     bit window_open;
     if (!finished) begin
       cycle++;
+`ifdef RTU_TB_LANE_PROBE
+      count_lane_targets();
+`endif
       sample_reset();
       window_open = in_window();
       if (reset_acted) begin
@@ -1079,6 +1318,9 @@ module rtu_tb;
             window_leaves += int'(leaf_valid && leaf_ready);
             window_results += int'(res_valid && res_ready);
             window_hits += int'(hit_valid && hit_ready && !hit_stale);
+          end
+          if (leaf_valid && !leaf_ready && (!rst_s0 || !rst_s1)) begin
+            target_count[TARGET_LEAF]++;
           end
           take_dispatch();
           take_leaf();

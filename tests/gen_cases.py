@@ -311,6 +311,21 @@ def reset_case(name, seed, frames, rays_per_frame):
     return case
 
 
+def reset_pulse():
+    """One tree and root 0 throughout, so that no configuration packet drains the block between frames.
+
+    Many frames of 64 rays: the bench drops the frame that a reset cuts, and its one-cycle resets cut one
+    every hundred cycles or so.
+    """
+    rng = random.Random(707)
+    case = Case("reset_pulse")
+    tree = case.add_tree(random_tree(rng))
+    for _ in range(60):
+        rays = [Ray(ray % rtu.RAY_SLOTS, random_ray(rng)) for ray in range(64)]
+        case.add_frame(tree, 0, rays, random_tester(rng, 0.2))
+    return case
+
+
 def frame():
     rng = random.Random(606)
     case = Case("frame")
@@ -812,6 +827,7 @@ def main():
         zero_latency(),
         reset_case("reset_mid", 404, frames=8, rays_per_frame=150),
         reset_case("reset_many", 505, frames=40, rays_per_frame=40),
+        reset_pulse(),
         frame(),
         directed(),
         step_limit(),
