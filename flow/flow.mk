@@ -291,7 +291,8 @@ handoff_sdc = $(HANDOFF_DIR)/rtu_func.sdc
 handoff_source_sdc = $(HANDOFF_DIR)/source/rtu_func.sdc
 handoff_views = $(addprefix $(HANDOFF_DIR)/,rtu.gds rtu.v rtu_func.sdc rtu_ss.spef rtu_ff.spef rtu.lef rtu_ss.lib rtu_ff.lib)
 handoff_check = python3 scripts/check_handoff.py --def $(LAYOUT_DIR)/6_final.def --netlist $(HANDOFF_DIR)/rtu.v \
-	--sdc $(if $(4),$(4),$(handoff_sdc)) --lef $(1) --slow $(2) --fast $(3)
+	--sdc $(if $(4),$(4),$(handoff_sdc)) --lef $(1) --slow $(2) --fast $(3) \
+	--gds $(if $(5),$(5),$(HANDOFF_DIR)/rtu.gds) --spef $(HANDOFF_DIR)/rtu_ss.spef $(if $(6),$(6),$(HANDOFF_DIR)/rtu_ff.spef)
 
 .PHONY: handoff handoff-check-bad
 
@@ -326,20 +327,32 @@ $(HANDOFF_DIR)/rtu.v: $(LAYOUT_DIR)/6_final.odb
 handoff: $(handoff_views)
 	$(call handoff_check,$(HANDOFF_DIR)/rtu.lef,$(HANDOFF_DIR)/rtu_ss.lib,$(HANDOFF_DIR)/rtu_ff.lib) \
 	    > $(HANDOFF_DIR)/check.log || { grep -v '^PASS' $(HANDOFF_DIR)/check.log; exit 1; }
-	@grep -E '^PASS (lef/m7_reserved|corners)|^check_handoff' $(HANDOFF_DIR)/check.log
+	@grep -E '^PASS (lef/m7_reserved|corners|gds/instances|spef/corners)|^check_handoff' $(HANDOFF_DIR)/check.log
+	{ echo "# RTU hand-off views, written by make handoff"; \
+	  echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')"; \
+	  echo "run $(or $(RUN),not recorded)"; \
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(handoff_views)); } > $(HANDOFF_DIR)/manifest.txt
+	@head -3 $(HANDOFF_DIR)/manifest.txt
 
 # The check must refuse the raw abstract, whose M7 blockage covers the reserved tracks, an abstract
-# without one pin, the SS Liberty handed in as the FF one, and the source SDC, which calls a helper.
+# without one pin, the SS Liberty handed in as the FF one, the source SDC, which calls a helper, a GDS
+# without the tap cells, and an FF SPEF cut short.
 handoff-check-bad: handoff
 	@mkdir -p $(HANDOFF_DIR)/bad
 	awk '/^  PIN leaf_valid$$/ { skip = 1 } !skip { print } /^  END leaf_valid$$/ { skip = 0 }' \
 	    $(HANDOFF_DIR)/rtu.lef > $(HANDOFF_DIR)/bad/pin.lef
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.prune_cell(layout.cell(sys.argv[3]).cell_index(), -1); layout.write(sys.argv[2])' \
+	    $(HANDOFF_DIR)/rtu.gds $(HANDOFF_DIR)/bad/taps.gds TAPCELL_ASAP7_75t_L
+	head -n $$(( $$(wc -l < $(HANDOFF_DIR)/rtu_ff.spef) / 2 )) $(HANDOFF_DIR)/rtu_ff.spef > $(HANDOFF_DIR)/bad/half.spef
 	@for case in "raw $(HANDOFF_DIR)/rtu_raw.lef $(HANDOFF_DIR)/rtu_ff.lib lef/m7_reserved" \
 	             "pin $(HANDOFF_DIR)/bad/pin.lef $(HANDOFF_DIR)/rtu_ff.lib lef/pins" \
 	             "corner $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ss.lib corners/clock_to_output" \
-	             "sdc $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ff.lib sdc/standalone $(handoff_source_sdc)"; do \
+	             "sdc $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ff.lib sdc/standalone $(handoff_source_sdc)" \
+	             "gds $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ff.lib gds/instances $(handoff_sdc) $(HANDOFF_DIR)/bad/taps.gds" \
+	             "spef $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ff.lib spef/corners $(handoff_sdc) $(HANDOFF_DIR)/rtu.gds $(HANDOFF_DIR)/bad/half.spef"; do \
 	    set -- $$case; \
-	    if $(call handoff_check,$$2,$(HANDOFF_DIR)/rtu_ss.lib,$$3,$${5:-$(handoff_sdc)}) > $(HANDOFF_DIR)/bad/$$1.log; then \
+	    if $(call handoff_check,$$2,$(HANDOFF_DIR)/rtu_ss.lib,$$3,$${5:-$(handoff_sdc)},$${6:-$(HANDOFF_DIR)/rtu.gds},$${7:-$(HANDOFF_DIR)/rtu_ff.spef}) > $(HANDOFF_DIR)/bad/$$1.log; then \
 	        echo "$$1: the check passed a broken view"; exit 1; fi; \
 	    grep -q "^FAIL $$4:" $(HANDOFF_DIR)/bad/$$1.log || { echo "$$1: failed, but not on $$4"; exit 1; }; \
 	    echo "$$1: `grep -m1 "^FAIL $$4:" $(HANDOFF_DIR)/bad/$$1.log | cut -c1-150`"; \

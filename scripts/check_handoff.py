@@ -3,7 +3,8 @@
 
     python3 scripts/check_handoff.py --def build/layout/6_final.def --netlist build/handoff/rtu.v \
         --sdc build/handoff/rtu_func.sdc --lef build/handoff/rtu.lef \
-        --slow build/handoff/rtu_ss.lib --fast build/handoff/rtu_ff.lib
+        --slow build/handoff/rtu_ss.lib --fast build/handoff/rtu_ff.lib \
+        [--gds build/handoff/rtu.gds --spef build/handoff/rtu_ss.spef build/handoff/rtu_ff.spef]
 """
 
 import argparse
@@ -296,6 +297,155 @@ def check_liberty(report, name, path, ports, constants, tied):
     return pins
 
 
+def def_components(path):
+    """Returns {instance: master} of the DEF's components, names without escapes."""
+    components = {}
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*- (\S+) (\S+)", line)
+                if match:
+                    components[match.group(1).replace("\\", "")] = match.group(2)
+    if not components:
+        sys.exit(f"check_handoff: no COMPONENTS in {path}")
+    return components
+
+
+def def_nets(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"NETS (\d+) ;", line)
+            if match:
+                return int(match.group(1))
+    sys.exit(f"check_handoff: no NETS in {path}")
+
+
+def netlist_instances(path):
+    """Returns {instance: cell} of the netlist's first module, names without escapes."""
+    instances = {}
+    with open(path) as handle:
+        text = handle.read()
+    body = text[text.index(");") + 2:] if ");" in text else text
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", body, re.M):
+        cell, name = match.groups()
+        if cell in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        instances[name.lstrip("\\")] = cell
+    return instances
+
+
+def check_netlist(report, components, instances):
+    missing = sorted(set(components) - set(instances))
+    extra = sorted(set(instances) - set(components))
+    report.check("netlist/instances", not missing and not extra,
+                 f"{len(instances)} instances, fillers and taps included, against {len(components)} components "
+                 f"of the layout, missing {missing[:3]}, not in the layout {extra[:3]}")
+    swapped = [name for name in set(components) & set(instances) if components[name] != instances[name]]
+    report.check("netlist/cells", not swapped,
+                 f"{len(swapped)} instances whose cell differs from the layout's, such as {swapped[:3]}")
+
+
+def check_gds(report, path, die, components):
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    report.check("gds/top", tops == ["rtu"], f"top cells {tops[:3]}")
+    if tops != ["rtu"]:
+        return
+    top = layout.top_cell()
+    box = top.bbox()
+    scale = layout.dbu * 1000
+    width, height = round(box.width() * scale), round(box.height() * scale)
+    report.check("gds/size", box.left >= 0 and box.bottom >= 0 and width <= die[0] and height <= die[1],
+                 f"shapes span {width / 1000:.3f} x {height / 1000:.3f} um from "
+                 f"({box.left * scale / 1000:.3f}, {box.bottom * scale / 1000:.3f}) in a die of "
+                 f"{die[0] / 1000:.3f} x {die[1] / 1000:.3f}")
+    # Vias are cells of their own in the GDS, so only the placements of the components' masters count.
+    masters = set(components.values())
+    placed = sum(1 for inst in top.each_inst() if layout.cell(inst.cell_index).name in masters)
+    report.check("gds/instances", placed == len(components),
+                 f"{placed} cell placements against {len(components)} components of the layout")
+    names = {cell.name for cell in layout.each_cell()}
+    absent = sorted(set(components.values()) - names)
+    report.check("gds/masters", not absent, f"{len(set(components.values()))} masters, absent: {absent[:3]}")
+    empty = sorted(cell.name for cell in layout.each_cell()
+                   if cell.cell_index() != top.cell_index() and cell.is_empty())
+    unexpected = [name for name in empty if not name.startswith("fakeram")]
+    report.check("gds/layouts", not unexpected,
+                 f"empty cells: {empty} (the SRAMs are black boxes), others empty: {unexpected[:3]}")
+
+
+def read_spef(path):
+    """Returns the design name, the ports and the number of nets with parasitics."""
+    design = None
+    ports = set()
+    names = {}
+    nets = 0
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*DESIGN "):
+                design = line.split('"')[1]
+            elif line.startswith("*NAME_MAP") or line.startswith("*PORTS"):
+                section = line.split()[0]
+            elif line.startswith("*D_NET "):
+                nets += 1
+                section = None
+            elif not line.strip():
+                continue
+            elif section == "*NAME_MAP" and line.startswith("*"):
+                index, name = line.split()[:2]
+                names[index] = name
+            elif section == "*PORTS":
+                port = line.split()[0]
+                ports.add(names.get(port, port).replace("\\", ""))
+    return design, ports, nets
+
+
+def net_totals(path):
+    totals = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET "):
+                words = line.split()
+                totals[words[1]] = float(words[2])
+    return totals
+
+
+def parasitics_differ(first, second, tolerance=5e-3):
+    """Returns the nets whose total capacitance differs by more than the tolerance, or that one SPEF lacks."""
+    one, other = net_totals(first), net_totals(second)
+    differ = [net for net in one.keys() | other.keys()
+              if net not in one or net not in other
+              or abs(one[net] - other[net]) > tolerance * max(one[net], other[net])]
+    return sorted(differ), len(one)
+
+
+def check_spef(report, paths, ports, def_nets):
+    for path in paths:
+        name = "spef_" + ("ss" if "_ss" in path else "ff" if "_ff" in path else path)
+        design, spef_ports, nets = read_spef(path)
+        missing = sorted(set(ports) - spef_ports)
+        report.check(f"{name}/ports", design == "rtu" and not missing,
+                     f"design {design}, {len(spef_ports)} ports for {len(ports)}, missing {missing[:3]}")
+        report.check(f"{name}/nets", nets >= 0.99 * def_nets,
+                     f"{nets} nets with parasitics of the layout's {def_nets}")
+    if len(paths) == 2:
+        # Extraction in threads numbers the nodes of some nets differently from run to run, so
+        # the corners are compared by each net's total capacitance.
+        differ, nets = parasitics_differ(*paths)
+        report.check("spef/corners", not differ,
+                     f"{nets - len(differ)} of {nets} nets with the same total capacitance to 0.5% at SS and FF "
+                     f"(one RC rule set serves both corners), differing: {differ[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True)
@@ -304,6 +454,8 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
+    parser.add_argument("--gds")
+    parser.add_argument("--spef", nargs="*", default=[])
     args = parser.parse_args()
 
     report = Report()
@@ -313,6 +465,14 @@ def main():
     tied = tied_outputs(args.netlist, [port for port in ports if ports[port] == "output"])
     check_lef(report, args, die, ports)
     check_sdc(report, args.sdc, ports, constants)
+    if args.gds or args.spef:
+        components = def_components(args.def_path)
+        instances = netlist_instances(args.netlist)
+        check_netlist(report, components, instances)
+        if args.gds:
+            check_gds(report, args.gds, die, components)
+        if args.spef:
+            check_spef(report, args.spef, ports, def_nets(args.def_path))
     slow = check_liberty(report, "lib_ss", args.slow, ports, constants, tied)
     fast = check_liberty(report, "lib_ff", args.fast, ports, constants, tied)
 
