@@ -13,6 +13,8 @@ all: test
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
 -include flow/flow.mk
+-include flow/reports.mk
+-include doc/doc.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE help synth synth-l3 sdc-check equiv

@@ -1,0 +1,77 @@
+# Reports on the routed layout: pictures of the floorplan, and where the timing margin is
+
+PICTURE_DIR ?= $(BUILD)/pictures
+MARGIN_DIR  ?= $(BUILD)/margin
+
+.PHONY: floorplan-pictures floorplan-pictures-bad doc-floorplan-pictures margin-report
+
+# floorplan pictures
+$(PICTURE_DIR)/cells.png $(PICTURE_DIR)/floorplan.txt &: $(LAYOUT_DIR)/6_final.odb scripts/floorplan_picture.tcl
+	@mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_final.def PNG=$(PICTURE_DIR)/cells.png PLAN=$(PICTURE_DIR)/floorplan.txt \
+	    openroad -exit -no_init -no_splash scripts/floorplan_picture.tcl > $(PICTURE_DIR)/floorplan.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/floorplan.log; exit 1; }
+
+# The route stage saves its database after global route as 5_2_grt.odb.
+$(PICTURE_DIR)/gcell_usage.txt: $(LAYOUT_DIR)/5_route.odb flow/gcell_usage.tcl
+	@mkdir -p $(@D)
+	$(layout_env) ODB=$(LAYOUT_DIR)/5_2_grt.odb USAGE=$@ $(call pnr_run,flow/gcell_usage.tcl,$(@D)/gcell_usage.log)
+
+picture_parts = $(addprefix $(PICTURE_DIR)/,density.png placement.mvg congestion_map.png congestion.mvg congestion.txt)
+picture_inputs = --plan $(PICTURE_DIR)/floorplan.txt --cells $(PICTURE_DIR)/cells.png --usage $(PICTURE_DIR)/gcell_usage.txt
+
+$(picture_parts) &: $(PICTURE_DIR)/cells.png $(PICTURE_DIR)/gcell_usage.txt $(LAYOUT_DIR)/5_route.odb scripts/floorplan_pictures.py
+	python3 scripts/floorplan_pictures.py $(picture_inputs) --overflow $(LAYOUT_DIR)/5_2_congestion.rpt \
+	    --out $(PICTURE_DIR) > /dev/null
+
+# The machine's ImageMagick policy refuses drawings read from a file (@file), so they go in as text.
+$(PICTURE_DIR)/rtu_floorplan_final.png: $(picture_parts)
+	convert $(PICTURE_DIR)/density.png \( $(PICTURE_DIR)/cells.png -level 0,60% \) -compose Multiply -composite \
+	    -compose Over -draw "$$(cat $(PICTURE_DIR)/placement.mvg)" $@
+
+$(PICTURE_DIR)/rtu_congestion.png: $(picture_parts)
+	convert $(PICTURE_DIR)/congestion_map.png -draw "$$(cat $(PICTURE_DIR)/congestion.mvg)" $@
+
+floorplan-pictures: $(PICTURE_DIR)/rtu_floorplan_final.png $(PICTURE_DIR)/rtu_congestion.png
+	@cat $(PICTURE_DIR)/congestion.txt
+
+# A congestion report with an edge at the die's corner gcell, which is far from full, belongs to
+# another route and must be refused.
+floorplan-pictures-bad: $(picture_parts)
+	@mkdir -p $(PICTURE_DIR)/bad
+	{ cat $(LAYOUT_DIR)/5_2_congestion.rpt; \
+	  printf 'violation type: Horizontal congestion\n\tsrcs: net:none\n\tcomment: capacity:8 usage:9 congestion:1\n'; \
+	  printf '\tbbox = (0.0000, 0.0000) - (0.5700, 0.5700) on Layer -\n'; } > $(PICTURE_DIR)/bad/5_2_congestion.rpt
+	@if python3 scripts/floorplan_pictures.py $(picture_inputs) --overflow $(PICTURE_DIR)/bad/5_2_congestion.rpt \
+	    --out $(PICTURE_DIR)/bad > $(PICTURE_DIR)/bad/pictures.log 2>&1; then \
+	    echo "floorplan-pictures-bad: a report of another route was drawn"; exit 1; fi
+	@tail -1 $(PICTURE_DIR)/bad/pictures.log
+
+# The pictures in doc/images, in 256 colours
+doc-floorplan-pictures: floorplan-pictures
+	convert $(PICTURE_DIR)/rtu_floorplan_final.png -colors 256 doc/images/rtu_floorplan_final.png
+	convert $(PICTURE_DIR)/rtu_congestion.png -colors 256 doc/images/rtu_congestion.png
+
+# margin report
+# The SS session times setup on the block's own extraction and on the one with the reserved tracks
+# filled; the FF session times hold and puts every hold and clock-tree buffer down to what it serves.
+margin_filled_spef = $(RESERVED_DIR)/6_final_filled_x2.spef
+margin_env = $(layout_env) REPORT_DIR=$(MARGIN_DIR) SPEF=$(LAYOUT_DIR)/6_final.spef
+margin_ss = $(addprefix $(MARGIN_DIR)/,setup_own.tsv setup_filled.tsv setup_filled_own.tsv srams_ss.tsv)
+margin_ff = $(addprefix $(MARGIN_DIR)/,hold_ff.tsv hold_buffers.tsv clock_buffers.tsv srams_ff.tsv)
+
+$(margin_ss) &: $(LAYOUT_DIR)/6_final.odb $(margin_filled_spef) flow/margin_report.tcl flow/settings.tcl
+	@mkdir -p $(MARGIN_DIR)
+	$(margin_env) CORNER=ss FILLED_SPEF=$(margin_filled_spef) $(call pnr_run,flow/margin_report.tcl,$(MARGIN_DIR)/margin_ss.log)
+
+$(margin_ff) &: $(LAYOUT_DIR)/6_final.odb flow/margin_report.tcl flow/settings.tcl
+	@mkdir -p $(MARGIN_DIR)
+	$(margin_env) CORNER=ff $(call pnr_run,flow/margin_report.tcl,$(MARGIN_DIR)/margin_ff.log)
+
+$(MARGIN_DIR)/summary.txt: $(margin_ss) $(margin_ff) $(LAYOUT_DIR)/5_cts.def $(LAYOUT_DIR)/5_2_grt.def scripts/margin_summary.py
+	python3 scripts/margin_summary.py $(MARGIN_DIR) --stage "Clock tree=$(LAYOUT_DIR)/5_cts.def" \
+	    --stage "Global route=$(LAYOUT_DIR)/5_2_grt.def" --last-stage ECO > /dev/null
+
+margin-report: $(MARGIN_DIR)/summary.txt
+	@grep -h '^margin:' $(MARGIN_DIR)/margin_ss.log $(MARGIN_DIR)/margin_ff.log
+	@echo "summary in $(MARGIN_DIR)/summary.txt"
