@@ -175,16 +175,16 @@ for {set i 0} {$i < [llength $macro_boxes]} {incr i} {
 
 # row gaps
 # The gap between the two node banks of a column is the only way across it below M6. Filled with
-# cells, its ends took most of global routing's overflow, so it is kept free of them.
-set row_gaps {}
+# cells, its ends took most of global routing's overflow, so global placement keeps out of it. The
+# blockage is soft, so that the taps of the rows through it stay legal.
 foreach {upper lower} {0 2 1 3} {
     lassign $node_box($upper) lx gap_top ux
     lassign $node_box($lower) - - - gap_bottom
     set gap [list [expr {round(($lx - $macro_halo) * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
         [expr {round(($ux + $macro_halo) * $dbu)}] [expr {round($gap_top * $dbu)}]]
-    odb::dbBlockage_create $block {*}$gap
-    lappend row_gaps $gap
-    puts [format "row gap: node banks %d and %d, %.3f um free of cells" $upper $lower [expr {$gap_top - $gap_bottom}]]
+    set blockage [odb::dbBlockage_create $block {*}$gap]
+    $blockage setSoft
+    puts [format "row gap: node banks %d and %d, %.3f um kept from global placement" $upper $lower [expr {$gap_top - $gap_bottom}]]
 }
 
 # pins
@@ -246,24 +246,6 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# The rows in the row gaps hold no cells, so their taps go.
-set gap_taps 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_cell} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach gap $row_gaps {
-        lassign $gap gap_lx gap_ly gap_ux gap_uy
-        if {[$box xMax] > $gap_lx && [$box xMin] < $gap_ux && [$box yMax] > $gap_ly && [$box yMin] < $gap_uy} {
-            odb::dbInst_destroy $inst
-            incr gap_taps
-            break
-        }
-    }
-}
-puts "row gap: $gap_taps taps removed"
 
 # M7 reservation
 # Every third M7 track belongs to the top over the whole die: each gets a routing blockage
