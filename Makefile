@@ -10,6 +10,7 @@ all: test
 
 -include tests/unit/unit.mk
 -include tests/tests.mk
+-include tests/formal/formal.mk
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
 -include flow/flow.mk

@@ -32,6 +32,10 @@ check reset_xcheck make xcheck
 
 # testbench, coverage and mutants on the RTL
 check signoff_function signoff run signoff/rtu.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
+check bench make bench
+check bench_assertion_bad make bench-assert-bad
+check mutant_proofs make mutant-proofs
+check mutant_proofs_bad make mutant-proofs-bad mutant-bench-bad
 
 # synthesis, constraints and the flow through placement
 check synthesis make synth THREADS="$threads"

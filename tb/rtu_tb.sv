@@ -419,6 +419,10 @@ module rtu_tb;
         hit_delay_max = 0;
         slot_mode     = SLOT_FIXED;
       end
+      "push_burst": begin
+        hit_delay_max = 0;
+        slot_mode     = SLOT_FIXED;
+      end
       "one_bank": begin
         hit_delay_max = 2;
         hit_reorder   = 1'b1;
@@ -1297,6 +1301,63 @@ module rtu_tb;
   endtask
 `endif
 
+  // Park order, rule 2 of the stack order: a park leaves its lane only once every push that the lane queued
+  // before the park has been written. Like the probe it reads the lanes' inside, so it runs in make bench alone.
+`ifdef RTU_TB_LANE_PROBE
+  localparam int ORDER_DEPTH = 16;
+
+  logic [PROBE_LANES-1:0] order_push_write;
+  logic [PROBE_LANES-1:0] order_push_done;
+  logic [PROBE_LANES-1:0] order_park_write;
+  logic [PROBE_LANES-1:0] order_park_taken;
+  longint                 order_queued  [PROBE_LANES];
+  longint                 order_written [PROBE_LANES];
+  longint                 order_owed    [PROBE_LANES][ORDER_DEPTH];
+  int                     order_head    [PROBE_LANES];
+  int                     order_count   [PROBE_LANES];
+
+  for (genvar lane = 0; lane < PROBE_LANES; lane++) begin : g_order
+    assign order_push_write[lane] = dut.g_lane[lane].u_lane.push_write;
+    assign order_push_done[lane]  = dut.g_lane[lane].u_lane.push_done;
+    assign order_park_write[lane] = dut.g_lane[lane].u_lane.park_write;
+    assign order_park_taken[lane] = dut.g_lane[lane].u_lane.park_valid & dut.g_lane[lane].u_lane.park_ready;
+  end
+
+  task automatic check_park_order();
+    for (int lane = 0; lane < PROBE_LANES; lane++) begin
+      if (probe_rst[lane]) begin
+        order_queued[lane] = 0;
+        order_written[lane] = 0;
+        order_head[lane] = 0;
+        order_count[lane] = 0;
+        continue;
+      end
+      if (order_park_taken[lane]) begin
+        if (order_count[lane] == 0) begin
+          fail($sformatf("lane %0d gave a park that it never wrote", lane));
+        end else begin
+          if (order_written[lane] < order_owed[lane][order_head[lane]]) begin
+            fail($sformatf("lane %0d gave a park with %0d of the pushes queued before it not yet written", lane,
+                           order_owed[lane][order_head[lane]] - order_written[lane]));
+          end
+          order_head[lane] = (order_head[lane] + 1) % ORDER_DEPTH;
+          order_count[lane]--;
+        end
+      end
+      if (order_park_write[lane]) begin
+        if (order_count[lane] == ORDER_DEPTH) begin
+          fail($sformatf("lane %0d holds more parks than the check keeps", lane));
+        end else begin
+          order_owed[lane][(order_head[lane] + order_count[lane]) % ORDER_DEPTH] = order_queued[lane];
+          order_count[lane]++;
+        end
+      end
+      order_queued[lane] += longint'(order_push_write[lane]);
+      order_written[lane] += longint'(order_push_done[lane]);
+    end
+  endtask
+`endif
+
   // One edge: sample what moved, check it, then drive the next cycle
   always @(posedge clk) begin
     bit window_open;
@@ -1304,6 +1365,7 @@ module rtu_tb;
       cycle++;
 `ifdef RTU_TB_LANE_PROBE
       count_lane_targets();
+      check_park_order();
 `endif
       sample_reset();
       window_open = in_window();

@@ -697,6 +697,50 @@ def one_bank():
     return case
 
 
+def push_burst():
+    """Lanes full of rays that push on every step, and rays that park after one step in between.
+
+    Forty rays walk a chain of y splits at 0 in the plane y = 0 with a direction of +0, as in even_rays, and
+    push on every step, so a lane's push queue fills in bursts. The other 24 slots take rays that reach a
+    leaf at their first step and finish at their pop. Every entry of every lane's park queue takes some parks
+    written with eight or more pushes queued ahead of them, and with the lane probe the bench checks that
+    each park waits for its pushes.
+    """
+    rng = random.Random(1111)
+    case = Case("push_burst")
+    nodes = [filler_leaf()] * rtu.NODE_COUNT
+    where = Allocator(3)
+    chain_length = 250
+
+    # The root sends rays with x < 0 to the leaf at node 1 and the rest into the chain.
+    nodes[0] = rtu.encode_split(rtu.AXIS_X, F(0.0), 1)
+    nodes[1] = rtu.encode_leaf(rng.randrange(1 << 22), 3)
+    index = 2
+    for _ in range(chain_length):
+        lower = where.pair()
+        nodes[index] = rtu.encode_split(rtu.AXIS_Y, F(0.0), lower)
+        index = lower
+    nodes[index] = rtu.encode_leaf(rng.randrange(1 << 22), 2)
+    tree = case.add_tree(nodes)
+
+    def pusher():
+        return fields_of((rng.uniform(0.1, 1.0), 0.0, rng.uniform(-1.0, 1.0)),
+                         (1.0, 0.0, rng.uniform(-0.1, 0.1)), 0.0, rng.uniform(2.0, 4.0))
+
+    def one_step():
+        return fields_of((-rng.uniform(0.1, 1.0), rng.uniform(-1.0, 1.0), rng.uniform(-1.0, 1.0)),
+                         (-1.0, rng.uniform(-0.5, 0.5), rng.uniform(-0.5, 0.5)), 0.0, rng.uniform(2.0, 4.0))
+
+    # Pushers take the even slots and the first odd ones, so both banks carry their pushes.
+    slots = list(range(0, rtu.RAY_SLOTS, 2)) + list(range(1, rtu.RAY_SLOTS, 2))
+    pushers = 40
+    for _ in range(3):
+        rays = [Ray(slots[number], pusher()) for number in range(pushers)]
+        rays += [Ray(slots[pushers + number % (rtu.RAY_SLOTS - pushers)], one_step()) for number in range(1000)]
+        case.add_frame(tree, 0, rays, random_tester(rng, 0.1))
+    return case
+
+
 class StepLog(list):
     """A tree's node list that remembers the last index the model read, which is the node of its last step."""
 
@@ -832,6 +876,7 @@ def main():
         directed(),
         step_limit(),
         even_rays(),
+        push_burst(),
         one_bank(),
     ]
     for case in cases:

@@ -1,9 +1,10 @@
 # Top-level testbench: every run in the four-state simulator, or all of them in Verilator
 
 # A run is a test name, or NAME.SEED for another seed of it. Keep in step with design.json.
-# design.json holds at most twelve runs (sign-off's limit), so reset_many.3 runs here only.
+# design.json holds at most twelve runs (sign-off's limit), so reset_many.3 runs here only. So does push_burst,
+# whose check needs the lane probe.
 BENCH_RUNS  := workload backpressure zero_latency reset_mid reset_many frame directed step_limit even_rays one_bank \
-               backpressure.2 reset_many.3 reset_pulse
+               backpressure.2 reset_many.3 reset_pulse push_burst
 BENCH_DIR   := $(BUILD)/tb
 BENCH_LIST  := $(BENCH_DIR)/bench.f
 KIT_RAM     := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
