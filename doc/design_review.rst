@@ -5,10 +5,12 @@ Before design work started, the plan was read by reviewers who had only the
 requirements and the plan and whose task was to break it. Each worked concrete
 cases through it step by step, and only faults shown by a failing case were
 kept. The plan was changed where a case held. R13 to R15 come from a second
-reading of the plan.
+reading of the plan, and R16 to R22 from a reading of the first full pass
+through sign-off.
 
 A finding is high where its case gives a wrong result, a hang or a missed
-target, and medium where it costs margin or needs a rule that the plan lacked.
+target, medium where it costs margin or needs a rule that the plan lacked, and
+low where it concerns only what is handed over.
 The last column names the run or check that covers each finding and what it
 gave.
 
@@ -202,3 +204,81 @@ gave.
      - ``make reserved-timing``: -35.0 ps at SS (17 endpoints) on run 07,
        before the sizing stage. On run 11, with the stage in the flow (9
        cells sized), +10.7 ps filled and +30.1 ps empty.
+   * - R16
+     - Medium
+     - The lane's returned-ray assertions fired once in a three-lane smoke
+       test on a one-cycle ``rst_n`` pulse. A ray written into an empty return
+       FIFO at edge k+1 is the head in the cycle of internal reset, where
+       ``node_request`` is held low, so ``returned_ray_requests`` holds only
+       because ``disable iff (rst)`` excuses that cycle.
+     - None in the design, which follows the Reset section of the RTU
+       interface. Both simulators disable the attempt, because ``rst`` is true
+       from its start. ``make bench`` now also needs the simulator's exit
+       status, since a failed assertion passed behind BENCH PASS before.
+     - ``+test=reset_pulse`` (run 14): 84 one-cycle resets on every cycle of
+       the step loop and at each port event, 36 of them one cycle after a ray
+       went into an empty return FIFO, no assertion fired in seeds 1 to 10 in
+       either simulator. ``make bench-assert-bad`` shows the assertion firing
+       4,283 times on a delayed head.
+   * - R17
+     - Medium
+     - Mutant 26: bit 3 of a park entry's pending-push count stuck at 0. A
+       park written with 8 to 15 pending pushes leaves eight push writes
+       early. The specification called the bit unreachable, but counts of 8
+       to 10 occur in every entry. No word changes, so the bench missed it.
+     - None in the design. The bench checks under its lane probe that no park
+       leaves before the pushes queued ahead of it are written, and the
+       ``push_burst`` run reaches those counts.
+     - ``+test=push_burst`` passes and ``make mutant-bench-bad`` gives BENCH
+       FAIL on the mutant (run 15). Sign-off's bench can't reach inside the
+       lanes and still lists the mutant as surviving.
+   * - R18
+     - Medium
+     - Mutant 98: compare A's NaN test with its exponent term stuck at 0. It
+       changes the result only for a negative NaN against an ordered operand.
+     - None. Split steps compare the multiplier's product, which is never a
+       negative NaN, and pops are covered by a written argument.
+     - ``make proof-compare-nan`` and ``make proof-fmul-nan``, each proved
+       and each refuting a broken input (run 15). The argument for pops is
+       not a proof.
+   * - R19
+     - Medium
+     - Mutant 108: lane 2's ``park_valid`` left on in the reset cycle, which
+       no run showed to matter.
+     - None. The scheduler masks park requests with its own reset, which
+       equals the lane's from the first reset edge, so no park is taken and
+       nothing is written.
+     - ``make proof-reset-copies`` and ``make proof-park-valid-step``, proved
+       from the first reset edge on, each refuting a broken input (run 15).
+   * - R20
+     - Medium
+     - Global routing of run 11 ended with 64 gcell edges one track over the
+       reserved capacity, 40 of them on the east edge of node banks 1 and 3.
+       Most of their nets were scan links across the bank cluster and cells
+       placed in the row gaps between the banks.
+     - Scan chains follow a short path through each branch of the clock tree,
+       and global placement is kept out of the row gaps by soft blockages.
+       Wider gaps, an earlier SRAM clock and pin rooms were tried and not
+       taken (run 17).
+     - Run 17 and the sign-off run 18: global route ends with no edge over
+       its reserved capacity and detailed routing is clean.
+   * - R21
+     - Low
+     - The README's picture of the routed layout hides the floorplan at its
+       size, so the macros' roles, the pin edges and the congestion can't be
+       read from what is handed over.
+     - ``make floorplan-pictures`` draws the final placement with the ten
+       macros labelled by role, the pins and the cell density, and the
+       global-route congestion map.
+     - Drawn for run 11 (run 16) and for the final layout (run 18), shown in
+       the specification's Floorplan section.
+   * - R22
+     - Medium
+     - Where the timing margin lies, and what the 8,500 hold buffers and 5,734
+       clock buffers serve, was not known, so no class could be removed at its
+       cause.
+     - ``make margin-report`` lists the worst paths on both extractions and
+       classes every hold and clock buffer. The SRAM inputs' class was removed
+       by an earlier SRAM clock in a trial that cost the global-route reserve
+       (run 17), and the record names the cause of each class.
+     - Run 16 on the layout of run 11 and run 18 on the final layout.

@@ -521,10 +521,15 @@ After the clock tree the chains are cut again. Stitched by location alone,
 neighbours in a chain hang on different branches of the tree, and the 5%
 derates on the branches that they don't share take the whole clock-to-Q margin
 at FF, so nearly every link needed a hold buffer. The flops are therefore listed
-in the order of a walk through the tree, each branch taken after the nearest
-one, and the list is cut into the 100 chains, which go to the scan pins by
-height. This took the hold buffers from 18,700 to about 4,300 (RTU runs, run
-06).
+in the order of a walk through the tree, and the list is cut into the 100
+chains, which go to the scan pins by height. This took the hold buffers from
+18,700 to about 4,300 (RTU runs, run 06). At each branch the walk visits the
+flops and branches below it along a short path, nearest first and then
+shortened by 2-opt, with each branch standing at the centre of its flops.
+Taking simply the nearest one next left the far members of a branch for last,
+and 2,900 links over 20 um crossed the bank cluster and took most of global
+routing's overflow. The short path leaves about 1,200 and 149 mm of scan wire
+in all, against 252 mm (RTU runs, run 17).
 
 ``SCAN_CHAINS`` was set from the flop count at the first synthesis: 38,802
 flops need at least 98 chains of 400, and 100 chains give 388 or 389 flops
@@ -590,8 +595,15 @@ edge leave room for about five hold buffers per input pin at half density:
 * fakeram_256x64: 75 inputs x 5 x 0.0729 um2 / 0.5 / 42.0 um = 1.3 um
 * fakeram7_64x256: 265 inputs x 5 x 0.0729 um2 / 0.5 / 46.8 um = 4.2 um
 
-The node-bank rows are 4.32 um apart. The channel leaves 18 - 2 x 1.08 =
-15.84 um of rows, above the 14 um below which a row piece gets no tap. The stack
+The pin room is a planning figure for the cells in front of a pin edge. The
+flow doesn't enforce it, because a soft blockage of that depth in front of
+every SRAM made global routing worse (RTU runs, run 17).
+
+The node-bank rows are 4.32 um apart. Below M6 the gap between the two banks of
+a column is the only way across it, so global placement is kept out of the gap
+by a soft blockage, which leaves its taps in place (RTU runs, run 17). The
+channel leaves 18 - 2 x 1.08 = 15.84 um of rows, above the 14 um below which a
+row piece gets no tap. The stack
 banks sit over the channel, flush with the north and south core edges, both R0
 with their pins west. The ray-store banks are flush with the same edges, their
 pin edges 8 um outside the cluster's sides (lanes 0 and 2 MY with pins east,
@@ -599,7 +611,7 @@ lanes 1 and 3 R0 with pins west), so each lane's logic lies between its
 ray-store bank and the cluster. Macro x positions are multiples of 0.432 um,
 the common step of the 0.054 um site and the 0.048 um M5 pitch.
 
-The west edge carries 520 signal pins with 100 scan chains (dispatcher 274,
+The west edge carries 543 signal pins with 100 scan chains (dispatcher 274,
 result 66, scan 201, ``clk`` and ``rst_n`` in the middle), and the east edge
 180, all on M4. Each chain's ``scan_in`` and ``scan_out`` sit as a pair,
 spread from bottom to top in index order.
@@ -753,6 +765,13 @@ Run               What it covers
                   in the next cycle, so one stack bank is congested
 ``one_bank``      A walk whose nodes all sit in node bank 0, so heads lose
                   arbitration and return FIFOs fill
+``reset_pulse``   One-cycle resets in heavy traffic, landing on each cycle of
+                  the step loop, park writes, hit and leaf words at the ports,
+                  node writes and back-to-back pulses, with every assertion on
+``push_burst``    Rays that push on every step beside rays that park after one
+                  step, so parks in every park-queue entry wait for eight or
+                  more pushes. With the lane probe the bench checks that no
+                  park leaves before the pushes queued ahead of it are written
 ================  ==============================================================
 
 Assertions in the RTL hold in every run: a ray written into an empty return
@@ -780,14 +799,23 @@ Known weaknesses
 
 * The testbench compares leaf and result words only, so a wrong walk that
   visits the same leaves with the same intervals would pass.
-* Three mutants survive. A stuck bit of a park's pending-push count can't be
-  reached, because the head's push throttle already bounds a push's wait below
-  a pop's earliest time in another lane. The NaN test of compare A only matters
-  for a negative NaN, which the design never produces. A park output left on in
-  the one cycle of reset showed no effect, but this is not proved.
-* The lane assertions on returning rays fired once in a smoke test with three
-  lanes on a one-cycle reset pulse, because ``disable iff`` reads the reset of
-  the later cycle. No testbench run has shown it.
+* Three mutants survive sign-off's mutation check (RTU runs, run 15). A stuck
+  bit of a park's pending-push count lets the park leave before its lane's
+  pushes are written, though the ray's own pushes are written in time and no
+  word changes. Only the park-order check of ``make bench`` sees it, in run
+  ``push_burst``, so sign-off, whose bench can't reach inside the lanes, still
+  lists it. The stuck NaN test of compare A is proved to matter only for a
+  negative NaN against an ordered operand, and the multiplier is proved never
+  to produce a negative NaN from reset on. That no pop reaches compare A with a
+  negative NaN ``t_far`` and an ordered ``tmax`` rests on an argument from the
+  RTL, not a proof. A park output left on in the reset cycle is proved to
+  change nothing from the first reset edge on.
+* The lane assertions on returning rays were seen to fire once in a smoke test
+  with three lanes on a one-cycle reset pulse. The ``reset_pulse`` run hits
+  every cycle of the step loop with one-cycle resets and no assertion fires in
+  either simulator (RTU runs, run 14). Both simulators read ``disable iff`` as
+  the standard says. A tool that reads it only at the end of an attempt would
+  fire these two assertions in the reset cycle.
 * The ray-store write check keeps one written bit per row, not per bank.
 * The scan simulation shifts with zero delays and does not test capture.
 * The placed-netlist proof reads the kit's scan flops through a restated copy of
