@@ -3,95 +3,260 @@ RTU integration notes
 
 The RTU is the kd-tree traversal unit of one shader core. It is a flat ASAP7
 block with ten SRAM macros, one clock and a synchronous reset, hardened once and
-placed 48 times in the GPU. Its outline is estimated at 227.7 x 189.8 um and is
-fixed at RTL freeze (RTU specification, section Floorplan). The ports and their
-behaviour are defined in the RTU interface.
+placed 48 times in the GPU. Its outline was frozen with the RTL at 277.472 x
+231.120 um (RTU specification, section RTL freeze). The ports and what they do
+are defined in the RTU interface. These notes are for whoever places and times
+the copies in the shader cores.
 
-Placing copies
---------------
+The figures here are those of the layout of run 18 (RTU runs). Its sign-off
+figures are not in yet, so where a table still gives a figure from sign-off, it
+is the one of run 13 on the layout of run 11, and the table says so. Figures
+that a new layout can move stand only in the tables whose caption names a run,
+and in the generated pin list. Everything else here follows from the frozen
+outline and the specification.
 
-A copy is placed in R0 or MY only, with the left edge of its bounding box at an
-x that is a multiple of 0.192 um on the top's M7 track grid. That grid has its
-tracks at x = 0.016 + 0.064 j um, and the shader core's buses use the tracks
-with j divisible by 3.
+Outline and placement
+---------------------
 
-The block's own reserved tracks then fall on the top's bus tracks in both
-orientations. An R0 copy shifts every track by a multiple of three. MY maps the
-block's track k to 3n - k, because the die width is 0.032 + 0.192 n um, so a
-reserved track stays reserved (RTU specification, section Layers and power). A
-rotation by 90 degrees would turn the block's M7 horizontal. MX and R180 would
-keep the reservation, but they move the block against the phase of the top's
-M8 straps that its IR analysis assumes (see Power).
+=====================  ==========================================================
+Item                   Value
+=====================  ==========================================================
+Die                    277.472 x 231.120 um, the width 0.032 + 0.192 n um with
+                       n = 1,445 and the height 856 rows of 0.270 um
+Core                   273.132 x 226.800 um, 2.16 um inside the die on each side
+Layers                 M1 to M7. Nothing on M8 or M9, which carry the top's power
+Signal pins            723, on M4, on the west and east edges only
+Power pins             VDD and VSS straps on M7 over the core's height
+Orientations           R0 and MY
+=====================  ==========================================================
+
+A copy is placed in R0 or MY. The check that keeps the block's shapes off the
+reserved M7 tracks runs on the routed layout and on its MY mirror (``make
+layout-check-routed``), so these are the two orientations we stand behind.
+The check passed on the layout of run 11 in runs 12 and 13. On the layout of
+run 18 it is part of that run's sign-off, whose result is not in these notes
+yet, and the hand-off check of run 18 finds no shape of the abstract on or
+beside a reserved track. MX and R180 would keep the reservation, since they
+move nothing in x, but they turn the block against the phase of the top's M8
+straps that its IR analysis assumes (see Power), and nothing was checked in
+them. A rotation by 90 degrees would turn the block's M7 horizontal.
+
+In x, the left edge of a copy's bounding box must lie at a multiple of 0.192 um
+on the top's M7 grid. That grid has its tracks at x = 0.016 + 0.064 j um, and
+the shader core's buses use the tracks with j divisible by 3. A copy in R0 at
+x = 0.192 m puts its track k on the top's track 3m + k. MY maps track k to
+3n - k, because the die is 0.032 + 0.192 n um wide, so a copy in MY at the same
+x puts it on track 3m + 3n - k. Either way a block track is reserved where the top's
+track at the same x is a bus track.
+
+Because the die is 0.032 um wider than 1,445 steps of 0.192 um, two copies side
+by side can't abut. The left edge of the next copy is at least 1,446 x 0.192 =
+277.632 um further on, which leaves a gap of 0.160 um with two of the top's free
+M7 tracks in it.
 
 In y, a copy is placed so that one of the top's VDD M8 straps runs 3.0 um above
-its bottom edge.
+its bottom edge (see Power). Its signal pins lie on the block's M4 tracks at
+y = 0.012 + 0.048 k um, so the bottom edge must also sit where the top's M4
+tracks run through the pins, or the top's router can't reach them on track.
+With the platform's track offset in both, that is a multiple of 0.048 um.
+Copies stacked in one column keep the M8 phase only at steps of a multiple of
+12.0 um, so the smallest step is 240.0 um, a gap of 8.88 um.
+
+Pins
+----
+
+Each signal pin is an M4 rectangle of 0.084 x 0.024 um on an M4 track, reaching
+the die edge. The west edge carries 543 pins: the dispatcher port (274), the
+result port (66), scan (201), and ``clk`` and ``rst_n`` in the middle. The east
+edge carries the 180 pins of the leaf and hit ports, next to the triangle
+tester. The north and south edges have none. The ``scan_in`` and ``scan_out``
+pins of a chain sit side by side, the chains in index order from bottom to top.
+
+In a copy placed MY the west pins face east and the east pins face west, at the
+same y. Section Pin list gives each pin's edge and position and the span of each
+port.
 
 M7 reservation
 --------------
 
-The block's M7 tracks lie at x = 0.016 + 0.064 k um from the left edge of the
-copy. Those with k divisible by 3, the first and the last among them, are
-reserved across the whole die and carry no block shape after routing. With the
-estimated width, 1,187 of the 3,559 tracks over the block are the top's.
+The block's M7 tracks lie at x = 0.016 + 0.064 k um from its left edge. Those
+with k divisible by 3 are reserved over the whole height of the die and carry no
+block shape after routing. On this outline that gives:
 
-The top may route its buses on the reserved tracks at minimum width (0.032 um)
-only. The next width in the technology LEF's table (0.160 um) would reach the
-block's wires on the neighbouring tracks. Between two reserved tracks the block
-itself uses only minimum-width wires and straps. The block's LEF obstructs M1
-to M6 and the unreserved M7 tracks, and leaves every reserved track open.
+=============================  ===================================================
+Tracks over the die            3n + 1 = 4,336, from k = 0 to k = 4,335
+Reserved tracks                n + 1 = 1,446, one every 0.192 um
+First reserved track           x = 0.016 um, its wire touching the left edge
+Last reserved track            x = 277.456 um, its wire touching the right edge
+Free tracks, the block's       2,890
+=============================  ===================================================
 
-The block is closed with a minimum-width wire on every reserved track and that
-wire's coupling counted twice for setup, so that the top may fill them all with
-switching buses (RTU design review, R15). On the layout of run 11 setup at SS is
-+10.7 ps in that case and +30.1 ps with the tracks empty, both at the flow's
-extraction.
+The top may route on the reserved tracks with minimum-width wires (0.032 um), of
+any length and switching freely, together with its vias up to M8. The
+neighbouring free tracks are 0.064 um away, centre to centre, so a wire on a
+reserved track keeps exactly the minimum spacing of 0.032 um to the block's
+wires. The next width in the technology LEF's table (0.160 um) would reach them.
+Over the block the top must put nothing on the free tracks or below M7, and the
+block's abstract blocks M1 to M6 over the whole die and the free M7 tracks,
+leaving the reserved ones open.
+
+The block was closed with a minimum-width wire on each reserved track, its
+coupling to the block's wires counted twice for setup at SS (a bus wire
+switching the other way) and once for hold at FF (RTU design review, R15). The
+SS Liberty was timed that way, so its arcs hold whatever the top puts on these
+tracks. Section Hold margin gives the slack in both cases.
 
 Power
 -----
 
-The block's power pins are its minimum-width VDD and VSS straps on unreserved
-M7 tracks. The top's M8 straps run horizontally over the block and connect to
-them with vias where they cross. The block has no shapes on M8 or M9.
+The block's power pins are its minimum-width VDD and VSS straps on free M7
+tracks, VDD on track 3j + 1 and VSS on track 3j + 2 of one group of three in
+fourteen, so each net repeats every 2.688 um. Section Pin list gives their
+number and extent. A copy in MY swaps the two track classes, which are both
+free, and keeps each strap's net.
 
-We assume that the top's M8 straps alternate VDD and VSS 6.0 um apart, so each
-net has a strap every 12.0 um (150 M8 tracks of 0.080 um), and that a copy is
-placed as above. The block's IR analysis feeds each rail only at the crossings
-of those straps with its own M7 straps of that rail:
+We assume that the top's M8 straps run horizontally over the block and
+alternate VDD and VSS 6.0 um apart, so that each net has a strap every 12.0 um
+(150 M8 tracks of 0.080 um), and that a copy is placed as above. Each M8 strap
+connects through V7 vias to the block's M7 straps of its net where they cross.
+The block's IR analysis feeds each rail only at those crossings:
 
 ==========  ==================================================
 Rail        Feed points, from the copy's bottom edge
 ==========  ==================================================
-VDD         y = 3.0 + 12.0 j um, on every VDD M7 strap
-VSS         y = 9.0 + 12.0 j um, on every VSS M7 strap
+VDD         y = 3.0 + 12.0 j um, on each VDD M7 strap
+VSS         y = 9.0 + 12.0 j um, on each VSS M7 strap
 ==========  ==================================================
 
-The pitch comes from the M7 straps. A minimum-width M7 strap has about
-12.5 ohm/um. Fed at both ends of a 12.0 um span, it drops at most
-r I P / 8 = 18.75 ohm x I in the middle, where I is the current that the span
-hands down to M6. Keeping that part under a third of the block's budget allows
-0.37 mA a span. The current a span hands down grows with its length, so this
-drop grows with the square of the pitch, and at 24 um it would be four times as
-large. A top with a coarser M8 pitch, or a copy at another phase, needs the
-block's drop analysed again with its own feed points.
+The pitch matters because of the M7 straps. A minimum-width M7 strap has about
+12.5 ohm/um. Fed at both ends of a 12.0 um span, it drops at most r I L / 8 =
+18.75 ohm x I in the middle, where I is the current that the span hands down to
+M6. Keeping that part under a third of the block's budget allows 0.37 mA a span,
+several times what a span carries on the workload (see the table below). The
+current a span hands down grows with its length, so this drop grows with the
+square of the pitch, and at 24 um it would be four times as large. A top with a
+coarser M8 pitch, or a copy at another phase, needs the block's drop analysed
+again at the new feed points. ``make power-sources`` writes them for sign-off
+once its M8 pitch and offsets are set to the top's.
 
-The block's budget is 3% of the supply per rail (21 mV at 0.70 V), from those
-feed points down to the cells, with 1.2 mW for each of the ten macros. The drop
-in the top's M8 and M9 grid adds to it, so the top must budget its own grid
-separately and keep the sum within the chip's limit.
+The block's share of the IR limit is 3% of the supply per rail (21 mV at the
+typical corner's 0.70 V), from the feed points down to the cells, with 1.2 mW
+for each of the ten macros on top of the cells' power (RTU specification,
+section Layers and power). The drop in the top's M8 and M9 grid, from its
+supply to the feed points, comes on top of it. The top must therefore keep its
+grid's drop within the chip's limit less 3%. The layout measures far below its
+share, but a redone layout only has to stay under 3%, so the top should budget
+against that and not against the figure below.
 
-Clock and reset
----------------
+.. list-table:: Power and IR drop, sign-off of run 13 on the layout of run 11
+   :header-rows: 1
+   :widths: 50 50
 
-The block has one clock, ``clk``, entering at the middle of the west edge,
-with no generated or asynchronous clocks. Its clock tree and clock gates are
-inside, and the Liberty views carry its insertion delay. Port budgets count from
-the mean clock arrival at the block's registers.
+   * - Figure
+     - Value
+   * - Power on the workload (TT, ``func``, 1.0 GHz)
+     - 71.9 mW, of which 28.7 mW in the ten SRAMs, 12.8 mW in the clock
+       network and 1.5 mW leakage
+   * - 48 copies on the workload
+     - 3.45 W
+   * - Current per rail at 0.70 V
+     - 103 mA, about 0.053 mA for each of the 1,938 feed points
+   * - Static IR drop, VDD
+     - 0.27% (1.89 mV)
+   * - Static IR drop, VSS
+     - 0.26% (1.85 mV)
 
-``rst_n`` is synchronous and active low, and has the 450 ps budget of the other
-west inputs. The block has no reset synchronizer, so the top must drive
-``rst_n`` from a register on ``clk``. The shortest reset is one cycle of
-``rst_n`` low. What the ports do during and after a reset, cycle by cycle, is
-given in the RTU interface, section Reset.
+The workload is the testbench's ``workload`` run (RTU specification, section
+Verification), with activity from a simulation without cell delays, so glitch
+power is left out. The SRAMs have typical views only, and their power is only
+what those views and the 1.2 mW per macro give, so the total, the current and
+the IR drop are estimates. No power figure exists at SS or FF. The table is
+still that of run 13 on the layout of run 11, and the sign-off of run 18 will
+replace it. The 1,938 feed points per rail are the same on the layout of run 18.
+
+Clock
+-----
+
+The block has one clock, ``clk``, which enters on M4 in the middle of the west
+edge, beside ``rst_n``. There are no generated or asynchronous clocks. The tree
+inside drives the 38,802 flops and the ten SRAM clock pins through 510 logic
+clock gates and ten SRAM gates, from a BUFx16f root (RTU specification,
+section Clocking and reset).
+
+The port budgets count from the mean clock arrival at the block's flops, so that
+mean is what the top balances against. Its tree must reach the ``clk`` pin of
+each copy earlier than the top's registers at that copy's ports, by the mean
+insertion delay at the corner it balances. The Liberty views carry the tree as a
+minimum and a maximum clock-tree path on ``clk``, which a tree builder can take
+as the pin's insertion delay. The mean is far shorter at FF than at SS, and a
+top tree that scales otherwise sees the difference as skew against the copy.
+That skew comes out of the room at the ports (see Port timing) and out of their
+hold slack at FF (see Hold margin).
+
+.. list-table:: Clock insertion at ``clk``, layout of run 18 (ps)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - SS, tracks empty
+     - SS, tracks filled
+     - TT
+     - FF
+   * - Flops, min / mean / max
+     - 286.0 / 297.7 / 315.8
+     - 291.5 / 308.8 / 338.2
+     - 215.6 / 224.9 / 239.4
+     - 175.4 / 184.1 / 198.5
+   * - Skew over the flops
+     - 29.8
+     - 46.6
+     - 23.8
+     - 23.1
+   * - SRAM clock pins, from the flops' mean
+     - -18.0 to +6.6
+     - -24.8 to +4.5
+     - -14.4 to +3.4
+     - -12.7 to +1.5
+   * - Port flops, from the flops' mean
+     - -9.5 to +15.6
+     - -13.6 to +14.7
+     - -7.8 to +14.0
+     - -6.9 to +13.1
+   * - Liberty clock-tree path, min to max
+     -
+     - 275.6 to 345.4
+     -
+     - 167.0 to 202.9
+   * - Mean at sign-off, BUFx4 before ``clk``, run 13 on the layout of run 11
+     - 360.5
+     -
+     - 269.4
+     - 217.9
+
+The first four rows come from ``make integration-figures``, at a sharp edge on
+``clk`` as in the hand-off SDC. An arrival is taken midway between the early and
+the late arrival, so the 5% derates cancel. Port flops are those that capture
+from an input or launch to an output. The filled column is the setup case of the
+SS Liberty, with the coupling counted twice on the clock nets too, so its skew
+overstates the real one. The Liberty row is read off the hand-off Liberty files
+at their first transition index (0 ps), and it is derated. Sign-off puts a BUFx4
+in front of each input, ``clk`` included, and its means show how much a slower
+edge at ``clk`` adds. That row is still from run 13 on the layout of run 11,
+whose tree was slower (a mean of 339.6 ps over the flops at SS, tracks empty),
+so it can't be set against the rows above until the sign-off of run 18
+replaces it.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it is timed like the other west
+inputs. It is registered once where it enters, and local copies of that register
+make the internal reset of each region. The block has no reset synchronizer, so
+the top must drive ``rst_n`` from a register on ``clk``. The shortest reset is
+one cycle of ``rst_n`` low. Take edge k as the first edge at which ``rst_n`` is
+sampled low and edge m as the first at which it is sampled high again. The ports
+stop transferring from edge k+1, and the first transfer after the reset can
+happen at edge m+2. The RTU interface, section Reset, gives the cycles in full.
 
 The triangle tester must be reset by the same ``rst_n`` in the same cycle. A
 hit word in flight across a reset answers a leaf that the block has forgotten.
@@ -116,27 +281,155 @@ Hit            ``hit_valid``, ``hit_data``, ``hit_ready``   east  350 ps
 =============  ===========================================  ====  ===============
 
 A budget is the time the path outside the block may take within the 1,000 ps
-cycle. An input may arrive that long after the mean clock arrival at the
-block's registers, and an output leaves early enough for an outside path of
-that length. The minimum outside delay is 0 on every port. The block is timed
-with a BUFx4_ASAP7_75t_L driving each input, and with 10 fF on each west output
-and 4 fF on each east output. In ``shift`` mode every port has 4 ns of its
-10 ns cycle, with 10 fF on every output.
+cycle, counted from the mean clock arrival at the block's flops. An input may
+arrive that long after the mean, and an output leaves early enough for an
+outside path of that length. The minimum outside delay is 0 on each port. The
+west budget allows for a neighbour across the shader core and the east one for
+the abutting triangle tester. Sign-off timed the inputs with a
+BUFx4_ASAP7_75t_L in front and the outputs with 10 fF on the west edge and 4 fF
+on the east edge. All outputs come from registers, and no ready depends
+combinationally on the other side's valid.
 
-The west budget allows for a neighbour across the shader core and the east one
-for the abutting triangle tester. All outputs come from registers, and no ready
-depends combinationally on the other side's valid.
+The Liberty views hold no budgets. They hold a setup and a hold arc on each
+input and a clock-to-output arc on each output, all counted from the edge at
+the ``clk`` pin, so the insertion delay is inside every arc. The setup and hold
+arcs already include the block's derates (5%, and 10% on the SRAMs), while the
+clock-to-output arcs are nominal and take the top's derate. The table gives, for
+each group of ports, how much room is left beyond the budget, timed with the
+hand-off SDC. The SS column with the reserved tracks filled is the
+case that the SS Liberty holds.
+
+.. list-table:: Port timing, ``make integration-figures`` on the layout of run 18 (ps)
+   :header-rows: 1
+   :widths: 14 8 22 12 22 22
+
+   * - Ports
+     - Budget
+     - Setup slack at SS, tracks filled
+     - Same, tracks empty
+     - Hold slack at FF
+     - Latest arc at SS, tracks filled, derated
+   * - West inputs
+     - 450
+     - +26.4 (``res_ready``)
+     - +32.1
+     - +15.0 (``disp_valid``)
+     - setup 160.1
+   * - West outputs
+     - 450
+     - +54.4 (``scan_out[89]``)
+     - +124.4
+     - +27.6 (``res_data[48]``)
+     - 760.2 after the edge
+   * - East inputs
+     - 350
+     - +103.7 (``hit_data[29]``)
+     - +146.2
+     - +20.2 (``leaf_ready``)
+     - setup 182.8
+   * - East outputs
+     - 350
+     - +165.7 (``leaf_data[74]``)
+     - +174.0
+     - +17.2 (``leaf_data[52]``)
+     - 748.9 after the edge
+
+Outputs are loaded as in the budgets, 10 fF on the west edge and 4 fF on the
+east edge. ``leaf_data[127:111]`` and ``res_data[63:62]`` are tied to 0 by the
+interface and have no arc, and ``scan_en`` has none either, because ``func``
+holds it at 0.
+
+On the layout of run 18 the west inputs have the least room. Their worst path
+runs from ``res_ready`` to the enable of the intake's ready clock gate, and it
+is also the worst setup path of the whole block at SS (see Hold margin).
+
+Hold margin
+-----------
+
+Hold is repaired at FF to a margin of 8 ps on the routed, extracted block.
+Sign-off reads hold about 2 ps below the flow's extraction, and flat timing at
+the top can read a block's inside a few ps worse again, through the top's
+extraction, derates and common-path credit, so the block keeps that much in
+hand.
+
+.. list-table:: Slack inside the block, layout of run 18, and sign-off of run 13 on the layout of run 11 (ps)
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Case
+     - Slack
+     - Source
+   * - Hold at FF, flow's extraction, tracks empty
+     - +11.2
+     - ``make integration-figures``, ``make handoff``
+   * - Hold at FF, flow's extraction, tracks filled
+     - +11.0
+     - reserved-track sizing stage of run 18
+   * - Hold at FF, sign-off
+     - +11.2
+     - run 13, layout of run 11
+   * - Hold at TT and SS, sign-off
+     - +18.8, +29.8
+     - run 13, layout of run 11
+   * - Setup at SS, tracks empty, flow
+     - +32.1
+     - ``make integration-figures``, ``make handoff``
+   * - Setup at SS, tracks empty, sign-off
+     - +37.3
+     - run 13, layout of run 11
+   * - Setup at SS, tracks filled, coupling twice
+     - +26.4
+     - ``make integration-figures``, ``make handoff``
+   * - Minimum period in the SS Liberty
+     - 970.3
+     - ``make handoff``
+
+The flow's figures of run 18 are timed with the hand-off SDC, which has no
+driving cell. On both extractions the worst setup path at SS is the one from
+``res_ready`` in the port table. The layout stages time the source SDC, with a
+BUFx4 before each input, and the final stage of run 18 reads 23.7 ps on that
+path, so the sign-off figure of run 18 may come out below the one of run 13.
+Hold at FF with the reserved tracks filled was not timed by ``make
+reserved-timing`` on this layout, and the figure above is that of the sizing
+stage, which times the source SDC. The sign-off rows are still those of run 13
+on the layout of run 11.
+
+In a flat run the top reads the block's netlist and SPEF and times the inside
+at FF, where it must see hold of at least 0. It has the margin above only if it
+times the block as we did, with the block's SPEF and its couplings, derates of
+5% (10% on the SRAMs) and 8 ps of hold uncertainty. Any further hold
+uncertainty or derate that the top puts on the block's inside comes out of that
+margin, and a shortfall can't be mended from the top, because the layout is
+frozen.
+
+At the ports, the minimum outside delay of 0 counts from the block's mean
+arrival. A top register that launches into an input and is clocked earlier than
+that mean needs the difference in its outside path, less the port's hold slack
+at FF in the port table. A register that captures an output and is clocked
+later than the mean needs the same.
 
 Scan
 ----
 
-The block has ``SCAN_CHAINS`` chains, each from ``scan_in[i]`` to
-``scan_out[i]`` on the west edge, of at most 400 flops. ``SCAN_CHAINS`` is 100,
-with 388 or 389 flops in each chain. ``scan_en`` must be 0 in
-functional operation. In shift it is 1, ``clk`` runs at 100 MHz, and every
-clock gate inside is open. A chain may invert the data it shifts, because the
-kit's scan flop has only an inverted output, and test patterns must allow for
-that.
+The block has 100 chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the
+west edge. Of the 38,802 flops, 98 chains hold 388 and two hold 389, so a load
+takes 389 shift cycles, 3.89 us at 100 MHz. The kit's scan flop has only an
+inverted output, so inside a chain each flop holds the complement of the one
+before it. The two chains of odd length have an inverter before their
+end buffer, so no chain inverts between ``scan_in`` and ``scan_out``. Test
+patterns must allow for the alternation inside. The clock-tree stage writes the
+order of each chain, with the inversion at each flop's scan input, into
+``build/layout/scan_chains.txt``, which is not among the hand-off views.
+
+``scan_en`` must be 0 in functional operation, and the hand-off SDC holds it
+there. In shift, ``scan_en`` is 1, ``clk`` runs at 100 MHz and each clock gate
+inside is open. The block's shift constraints give each port, ``scan_en`` and
+the scan pins included, 4 ns of the 10 ns cycle from the mean clock arrival,
+with a minimum of 0 and 10 fF on each output. Sign-off met them at every corner
+in run 13, on the layout of run 11, and the sign-off of run 18 is not in yet.
+Inside, ``scan_en`` drives a tree of BUFx4 cells with at most 40 loads each.
+The shift constraints are not handed over, so the top writes shift constraints
+with these numbers.
 
 Hand-off views
 --------------
@@ -144,39 +437,123 @@ Hand-off views
 ==============  =======================  =============================================
 View            Built by                 Contents
 ==============  =======================  =============================================
-GDS             ``make handoff``         The routed block, merged with the cells' and
-                (``rtu.gds``)            macros' layouts
+GDS             ``make handoff``         The routed block merged with the cells'
+                (``rtu.gds``)            layouts. The kit has no SRAM layout, so the
+                                         ten macros are empty cells, black boxes that
+                                         the top's merge must fill
+Netlist         ``make handoff``         The routed Verilog netlist, with scan chains,
+                (``rtu.v``)              clock tree, hold buffers, taps and fillers
 LEF             ``make handoff``         Size, signal pins on the west and east edges,
                 (``rtu.lef``)            VDD and VSS M7 straps as power pins,
-                                         obstructions on M1 to M6 and on the
-                                         unreserved M7 tracks
-Liberty SS      ``make handoff``         Timing at SS, 0.63 V, 100 C, written with no
-                (``rtu_ss.lib``)         driving cell on the inputs, so the top's own
-                                         driver counts, and timed with a wire on every
-                                         reserved M7 track, its coupling counted twice
-Liberty FF      ``make handoff``         The same at FF, 0.77 V, 0 C, for hold
-                (``rtu_ff.lib``)
-Netlist         ``make handoff``         The routed Verilog netlist, with scan chains
-                (``rtu.v``)              and clock tree
-SPEF            ``make handoff``         Routed parasitics with the reserved M7 tracks
-                (``rtu_ss.spef``,        empty, couplings kept, one file a corner
+                                         obstructions on M1 to M6 and on the free M7
+                                         tracks, reserved tracks open
+Liberty SS      ``make handoff``         Timing at SS, 0.63 V, 100 C, with a wire on
+                (``rtu_ss.lib``)         each reserved M7 track and its coupling
+                                         counted twice, and no driving cell on the
+                                         inputs, so the top's driver counts
+Liberty FF      ``make handoff``         Timing at FF, 0.77 V, 0 C, on the block's
+                (``rtu_ff.lib``)         extraction
+SPEF            ``make handoff``         Routed parasitics with the reserved tracks
+                (``rtu_ss.spef``,        empty and couplings kept, one file a corner
                 ``rtu_ff.spef``)
-SDC             ``make handoff``         Constraints of the ``func`` mode, without the
-                (``rtu_func.sdc``)       driving cells
+SDC             ``make handoff``         The ``func`` mode as timed, without driving
+                (``rtu_func.sdc``)       cells
 ==============  =======================  =============================================
 
-The views are written into build/handoff/, each corner's Liberty and SPEF in a
-session of its own, and ``make handoff`` then checks them against the netlist and
-the die. The platform's extraction rules hold one process model, so the two SPEF
-files carry the same values up to rounding.
+The views are written into ``build/handoff/``. Each corner's Liberty and SPEF
+come from a session of their own with only that corner's libraries loaded,
+because with both loaded the fast view took the slow clock-to-output. ``make
+handoff`` then checks the views against the netlist and the die, and ``make
+handoff-check-bad`` shows that the check refuses broken ones.
 
-The SS Liberty covers both states of the reserved tracks, because filling them
-only adds capacitance. Its arcs are the block's setup view for every copy. The
-SPEF files keep the reserved tracks empty, since the top extracts its own wires
-there and adds their coupling itself. The FF Liberty comes from the block's own
-extraction. Hold at FF reads +11.6 ps on both extractions (run 11).
+The platform's extraction rules hold one process model, so one RC rule set
+serves both corners and the two SPEF files carry the same values up to
+rounding. The SPEF files keep the reserved tracks empty, since the top extracts
+its wires there and adds their coupling itself. The FF Liberty comes from
+the block's extraction, because filling the tracks leaves hold at FF where it
+was (see Hold margin).
 
-The SDC is written by the SS session as it was timed. The port delays count
-from the clock pin of a register at the tree's mean arrival, named in the file,
-and the SDC needs no script of ours. The ``shift`` constraints are not handed
-over.
+``make handoff RUN=N`` ends by writing ``build/handoff/manifest.txt``. It holds
+the commit that the views were built from, with a note if the working tree had
+local changes, the run, and the sha256 of each of the eight views. The views
+described here were built for run 18 from commit 02f38b1 without local
+changes. The hand-off check passed all 33 of its checks on them, and ``make
+handoff-check-bad`` showed that it refuses each of its six broken views.
+
+The SDC is the ``func`` mode as the SS session timed it. Its port delays count
+from the clock pin of one flop at the tree's mean arrival, named in the file
+with ``-reference_pin``, so the file stands without any script of ours. It has
+the loads of the budgets and no driving cell, because the top brings its own.
+There is no typical Liberty, and the ``shift`` constraints are not handed over.
+
+Open items
+----------
+
+Sign-off's pending list of run 13 holds two of the project's targets, which the
+block is handed over with rather than closed. Neither changes a view or a figure
+above. The list of run 18 comes with its sign-off, and the table gives what the
+layout of run 18 shows for each item until then.
+
+.. list-table:: Sign-off's pending list of run 13 on the layout of run 11, and the layout of run 18
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Item
+     - What it is
+     - For integration
+   * - Placed size
+     - 118,687 placed cells on the layout of run 11 (38,802 scan flops, 5,734
+       clock buffers and about 8,500 hold buffers) against the requirement's
+       about 50,000. The layout of run 18 has 117,581, with 7,820 hold
+       buffers inserted by its stages. The synthesized netlist passes the size
+       check (96,630 of at most 150,000), and the RTU specification, section
+       Size, corrects the planned size.
+     - Nothing changes in the outline, the pins or the views. The cells are in
+       the power, IR and timing figures above, so the top budgets them as
+       given.
+   * - Global route reserve
+     - Global routing of run 11 ends with 64 gcell edges one track over the
+       reserved capacity, beside the node banks' outer edges, and none over
+       the real tracks. Global routing of run 18 ends with no gcell edge over
+       its reserved capacity. Detailed routing is clean in both.
+     - The router and DRC checks are clean and no block shape lies on a
+       reserved track, so the top sees nothing of it. Whether the item leaves
+       the list is for the sign-off of run 18 to show.
+
+Not run
+-------
+
+These were not run, and the figures above don't cover them:
+
+* Flat timing of a shader core with copies of the block inside.
+* Timing with the top's real bus wires. Only the model of a minimum-width wire
+  on each reserved track was timed.
+* Scan capture, at speed or slow. The scan simulation of the final netlist
+  shifts through every chain with zero delays (``make scan-sim``).
+* Power and IR drop at SS or FF, dynamic IR drop, and electromigration.
+* IR drop at any other M8 pitch or phase, and copies in MX or R180.
+
+Paths through the SRAMs rest on their typical-only views, derated by 10%, and
+are estimates like the SRAM power.
+
+Refreshing the figures
+----------------------
+
+``make doc-pins`` writes the pin list again from the routed DEF and checks it
+against the abstract, so it runs after ``make handoff``. ``make doc-pins-bad``
+shows that it refuses a layout without pins, with a pin off its edge, or at odds
+with the abstract. ``make integration-figures`` times the final layout once for
+each corner, SS twice, and writes the clock, port and hold figures into
+``build/integration/``. Power and IR drop come from sign-off. After a new
+layout, the tables whose caption names a run are the ones to bring up to date.
+
+Pin list
+--------
+
+The list is written by ``make doc-pins`` from the routed DEF of run 18, the one
+that its hand-off views were checked against, and it agrees with their
+abstract. Each edge carries the same pins as on the layout of run 11, but many
+pins sit at other positions along their edge, so routes planned on the earlier
+list need to be checked again.
+
+.. include:: pins.rst
