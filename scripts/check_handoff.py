@@ -429,8 +429,8 @@ def parasitics_differ(first, second, tolerance=5e-3):
 
 
 def check_spef(report, paths, ports, def_nets):
-    for path in paths:
-        name = "spef_" + ("ss" if "_ss" in path else "ff" if "_ff" in path else path)
+    for path, corner in zip(paths, ("ss", "ff")):
+        name = f"spef_{corner}"
         design, spef_ports, nets = read_spef(path)
         missing = sorted(set(ports) - spef_ports)
         report.check(f"{name}/ports", design == "rtu" and not missing,
