@@ -616,6 +616,26 @@ result 66, scan 201, ``clk`` and ``rst_n`` in the middle), and the east edge
 180, all on M4. Each chain's ``scan_in`` and ``scan_out`` sit as a pair,
 spread from bottom to top in index order.
 
+The two pictures below show the layout of run 18 and were drawn by ``make
+floorplan-pictures`` (RTU runs, run 19). The first gives the placement with the
+ten macros labelled by role, the pins coloured by group and the cell density.
+The second is the congestion map of global route, in which no gcell edge is
+over the reserved capacity.
+
+.. figure:: images/rtu_floorplan_final.png
+   :width: 100%
+
+   Placement of run 18, drawn in run 19. The macros are labelled by role, the
+   ticks outside the die are the pins, and cells are coloured by the
+   standard-cell area in each 2.16 um bin.
+
+.. figure:: images/rtu_congestion.png
+   :width: 100%
+
+   Global-route congestion of run 18 after its repair, drawn in run 19, as
+   usage over capacity for each direction. No gcell edge is over the reserved
+   capacity.
+
 Layers and power
 ----------------
 
@@ -691,8 +711,8 @@ logic, but they would have to run at about 88% of their conflict ceiling of
 about 2.27 requests per cycle, against 76% for four lanes.
 
 The planned 50,000 cells were far off, and the planned size is corrected here
-to about 97,000 synthesized cells and 119,000 placed cells, which includes the
-scan-enable tree, the clock tree and about 8,500 hold buffers. The difference
+to about 97,000 synthesized cells and 118,000 placed cells, which includes the
+scan-enable tree, the clock tree and about 7,800 hold buffers (RTU runs, run 18). The difference
 is storage. Counting only the registers that the units above must hold:
 
 =============================================================  ===============
