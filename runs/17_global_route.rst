@@ -1,7 +1,7 @@
 Run 17: global route within its reserved capacity
 =================================================
 
-Run 11 ended global routing with 64 gcell edges one track over the reserved
+Run 11 ended global routing   with 64 gcell edges one track over the reserved
 capacity, none over the real tracks. The congestion map of run 16 puts 40 of
 them on the east edge of node banks 1 and 3, a few at the ends of the row gap
 between the banks of each column, and a cluster over the scheduler's slot
@@ -24,20 +24,20 @@ Seven layouts were built from the same netlist, each to global route or
 further, with eight threads. Figures are the flow's own, at SS for setup and
 at FF for hold.
 
-===========================  =====  ===========  =========  =====  =======  =======
-Layout                       Edges  Wire after   Setup at   Hold   Hold     Cells
-                             over   global       SS         at FF  buffers
-                                    route
-===========================  =====  ===========  =========  =====  =======  =======
-Run 11                       64     1,607 mm     +30.1      +11.6  8,530    118,687
-A: scan links by 2-opt       7      1,494 mm     +46.4      +12.1  9,465    119,289
-B: A, row gap 8.64 um        32     1,504 mm     (+29.8)    n/a    n/a      n/a
-C: A, gaps blocked, no taps  0      1,494 mm     +35.9      +11.2  9,206    118,805
-D: C, SRAMs clocked early    2      1,494 mm     +28.4      +11.1  8,446    118,006
-E: D, soft pin rooms         18     n/a          (+30.3)    n/a    n/a      n/a
-F: C, taps at the gaps' ends 5      1,505 mm     +45.5      +9.8   8,609    118,540
-G: A, gaps soft-blocked      0      1,490 mm     +23.7      +11.2  7,820    117,581
-===========================  =====  ===========  =========  =====  =======  =======
+==============================  =====  ===========  =========  =====  =======  =======
+Layout                          Edges  Wire after   Setup at   Hold   Hold     Cells
+                                over   global       SS         at FF  buffers
+                                       route
+==============================  =====  ===========  =========  =====  =======  =======
+Run 11                          64     1,607 mm     +30.1      +11.6  8,530    118,687
+A: scan links by 2-opt          7      1,494 mm     +46.4      +12.1  9,465    119,289
+B: A, row gap 8.64 um           32     1,504 mm     (+29.8)    n/a    n/a      n/a
+C: A, gaps blocked, no taps     0      1,494 mm     +35.9      +11.2  9,206    118,805
+D: C, SRAMs clocked early       2      1,494 mm     +28.4      +11.1  8,446    118,006
+E: D, soft pin rooms            18     n/a          (+30.3)    n/a    n/a      n/a
+F: C, taps at the gaps' ends    5      1,505 mm     +45.5      +9.8   8,609    118,540
+G: A, gaps soft-blocked         0      1,490 mm     +23.7      +11.2  7,820    117,581
+==============================  =====  ===========  =========  =====  =======  =======
 
 Setup in brackets is at global route, where B and E were stopped.
 

@@ -20,6 +20,12 @@ Run  Change                  Stage reached     WNS       TNS     Hold         Ov
 11   hold margin, sizing     routed, GDS       +30.1     0       +11.6        64            0      33,721      118,687
 12   make signoff of 11      sign-off          +37.3     0       +11.2        n/a           0      33,721      118,687
 13   make signoff, compared  sign-off, PASS    +37.3     0       +11.2        n/a           0      33,721      118,687
+14   one-cycle resets        testbench         n/a       n/a     n/a          n/a           n/a    n/a         n/a
+15   surviving mutants       proofs, bench     n/a       n/a     n/a          n/a           n/a    n/a         n/a
+16   margin report of 11     reports           +30.1     0       +11.6        64            0      33,721      118,687
+17   scan path, row gaps     routed, GDS       +23.7     0       +11.2        0             0      33,616      117,581
+18   make signoff, clean     sign-off, PASS    +27.3     0       +10.7        0             0      33,616      117,581
+19   hand-off, margin of 18  hand-off views    +22.3     0       +11.2        0             0      33,616      117,581
 ===  ======================  ================  ========  ======  ===========  ============  =====  ==========  =======
 
 Each run has a short record of its own in this folder.
