@@ -811,8 +811,9 @@ reserved-timing``). Each was seen to fail on a broken input. The RTU design
 review lists the run that covers each of its findings.
 
 ``make signoff`` builds the layout, runs these checks and then the sign-off
-command, whose figures are compared with ``runs/signoff.csv``. On the layout of
-run 11 it gave SIGNOFF PASS (RTU runs, run 13).
+command, whose figures are compared with ``runs/signoff.csv``. From a fresh
+clone of the release commit with an empty build folder it gave SIGNOFF PASS
+(RTU runs, run 18).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -840,7 +841,13 @@ Known weaknesses
 * The scan simulation shifts with zero delays and does not test capture.
 * The placed-netlist proof reads the kit's scan flops through a restated copy of
   their Liberty, checked by truth table against the kit's.
-* Hold at FF has 11.2 ps of margin at sign-off (run 11), but the flat timing of
+* Hold at FF has 10.7 ps of margin at sign-off (run 18), but the flat timing of
   the top was not run.
 * Power and IR drop rest on the SRAMs' typical-only views and the 1.2 mW per
   macro, and are estimates.
+* The hand-off Liberty's setup and hold arcs carry the block's derates, but its
+  clock-to-output arcs are nominal, so the top must derate the outputs itself
+  (RTU integration notes, section Port timing).
+* The SRAM inputs, the scan links and the lanes' flight stages still take most
+  of the 7,820 hold buffers. An earlier SRAM clock removed 760 of them but cost
+  the global-route reserve (RTU runs, runs 17 and 19).
