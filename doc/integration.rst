@@ -8,12 +8,10 @@ placed 48 times in the GPU. Its outline was frozen with the RTL at 277.472 x
 are defined in the RTU interface. These notes are for whoever places and times
 the copies in the shader cores.
 
-The figures here are those of the layout of run 18 (RTU runs). Its sign-off
-figures are not in yet, so where a table still gives a figure from sign-off, it
-is the one of run 13 on the layout of run 11, and the table says so. Figures
-that a new layout can move stand only in the tables whose caption names a run,
-and in the generated pin list. Everything else here follows from the frozen
-outline and the specification.
+The figures here are those of the layout of run 18 and of its sign-off (RTU
+runs). Figures that a new layout can move stand only in the tables whose
+caption names a run, and in the generated pin list. Everything else here
+follows from the frozen outline and the specification.
 
 Outline and placement
 ---------------------
@@ -33,10 +31,9 @@ Orientations           R0 and MY
 A copy is placed in R0 or MY. The check that keeps the block's shapes off the
 reserved M7 tracks runs on the routed layout and on its MY mirror (``make
 layout-check-routed``), so these are the two orientations we stand behind.
-The check passed on the layout of run 11 in runs 12 and 13. On the layout of
-run 18 it is part of that run's sign-off, whose result is not in these notes
-yet, and the hand-off check of run 18 finds no shape of the abstract on or
-beside a reserved track. MX and R180 would keep the reservation, since they
+It passed on the layout of run 18 and on its MY mirror in that run's ``make
+signoff``, and the hand-off check of run 18 finds no shape of the abstract on
+or beside a reserved track. MX and R180 would keep the reservation, since they
 move nothing in x, but they turn the block against the phase of the top's M8
 straps that its IR analysis assumes (see Power), and nothing was checked in
 them. A rotation by 90 degrees would turn the block's M7 horizontal.
@@ -148,31 +145,29 @@ grid's drop within the chip's limit less 3%. The layout measures far below its
 share, but a redone layout only has to stay under 3%, so the top should budget
 against that and not against the figure below.
 
-.. list-table:: Power and IR drop, sign-off of run 13 on the layout of run 11
+.. list-table:: Power and IR drop, sign-off of run 18
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Power on the workload (TT, ``func``, 1.0 GHz)
-     - 71.9 mW, of which 28.7 mW in the ten SRAMs, 12.8 mW in the clock
+     - 70.1 mW, of which 28.7 mW in the ten SRAMs, 11.6 mW in the clock
        network and 1.5 mW leakage
    * - 48 copies on the workload
-     - 3.45 W
+     - 3.37 W
    * - Current per rail at 0.70 V
-     - 103 mA, about 0.053 mA for each of the 1,938 feed points
+     - 100 mA, about 0.052 mA for each of the 1,938 feed points
    * - Static IR drop, VDD
-     - 0.27% (1.89 mV)
+     - 0.26% (1.81 mV)
    * - Static IR drop, VSS
-     - 0.26% (1.85 mV)
+     - 0.28% (1.94 mV)
 
 The workload is the testbench's ``workload`` run (RTU specification, section
 Verification), with activity from a simulation without cell delays, so glitch
 power is left out. The SRAMs have typical views only, and their power is only
 what those views and the 1.2 mW per macro give, so the total, the current and
-the IR drop are estimates. No power figure exists at SS or FF. The table is
-still that of run 13 on the layout of run 11, and the sign-off of run 18 will
-replace it. The 1,938 feed points per rail are the same on the layout of run 18.
+the IR drop are estimates. No power figure exists at SS or FF.
 
 Clock
 -----
@@ -227,11 +222,11 @@ hold slack at FF (see Hold margin).
      - 275.6 to 345.4
      -
      - 167.0 to 202.9
-   * - Mean at sign-off, BUFx4 before ``clk``, run 13 on the layout of run 11
-     - 360.5
+   * - Mean at sign-off, BUFx4 before ``clk``, run 18
+     - 323.3
      -
-     - 269.4
-     - 217.9
+     - 241.4
+     - 195.5
 
 The first four rows come from ``make integration-figures``, at a sharp edge on
 ``clk`` as in the hand-off SDC. An arrival is taken midway between the early and
@@ -241,10 +236,8 @@ SS Liberty, with the coupling counted twice on the clock nets too, so its skew
 overstates the real one. The Liberty row is read off the hand-off Liberty files
 at their first transition index (0 ps), and it is derated. Sign-off puts a BUFx4
 in front of each input, ``clk`` included, and its means show how much a slower
-edge at ``clk`` adds. That row is still from run 13 on the layout of run 11,
-whose tree was slower (a mean of 339.6 ps over the flops at SS, tracks empty),
-so it can't be set against the rows above until the sign-off of run 18
-replaces it.
+edge at ``clk`` adds. Against the flops' means in the first row, that is
+25.6 ps at SS, 16.5 ps at TT and 11.4 ps at FF.
 
 Reset
 -----
@@ -347,12 +340,13 @@ Hold margin
 -----------
 
 Hold is repaired at FF to a margin of 8 ps on the routed, extracted block.
-Sign-off reads hold about 2 ps below the flow's extraction, and flat timing at
+Sign-off can read hold below the flow's extraction, by 1.7 ps on the layout of
+run 07 (run 08) and by 0.5 ps on the layout of run 18, and flat timing at
 the top can read a block's inside a few ps worse again, through the top's
 extraction, derates and common-path credit, so the block keeps that much in
 hand.
 
-.. list-table:: Slack inside the block, layout of run 18, and sign-off of run 13 on the layout of run 11 (ps)
+.. list-table:: Slack inside the block, layout and sign-off of run 18 (ps)
    :header-rows: 1
    :widths: 50 16 34
 
@@ -364,19 +358,19 @@ hand.
      - ``make integration-figures``, ``make handoff``
    * - Hold at FF, flow's extraction, tracks filled
      - +11.0
-     - reserved-track sizing stage of run 18
+     - ``make reserved-timing``, run 18
    * - Hold at FF, sign-off
-     - +11.2
-     - run 13, layout of run 11
+     - +10.7
+     - sign-off of run 18
    * - Hold at TT and SS, sign-off
-     - +18.8, +29.8
-     - run 13, layout of run 11
+     - +17.0, +28.1
+     - sign-off of run 18
    * - Setup at SS, tracks empty, flow
      - +32.1
      - ``make integration-figures``, ``make handoff``
    * - Setup at SS, tracks empty, sign-off
-     - +37.3
-     - run 13, layout of run 11
+     - +27.3
+     - sign-off of run 18
    * - Setup at SS, tracks filled, coupling twice
      - +26.4
      - ``make integration-figures``, ``make handoff``
@@ -384,15 +378,13 @@ hand.
      - 970.3
      - ``make handoff``
 
-The flow's figures of run 18 are timed with the hand-off SDC, which has no
-driving cell. On both extractions the worst setup path at SS is the one from
-``res_ready`` in the port table. The layout stages time the source SDC, with a
-BUFx4 before each input, and the final stage of run 18 reads 23.7 ps on that
-path, so the sign-off figure of run 18 may come out below the one of run 13.
-Hold at FF with the reserved tracks filled was not timed by ``make
-reserved-timing`` on this layout, and the figure above is that of the sizing
-stage, which times the source SDC. The sign-off rows are still those of run 13
-on the layout of run 11.
+The rows from ``make integration-figures`` and ``make handoff`` are timed with
+the hand-off SDC, which has no driving cell. Sign-off and ``make
+reserved-timing`` time the source SDC, with a BUFx4 before each input. In all
+of them the worst setup path at SS is the one from ``res_ready`` in the port
+table. With the BUFx4 in front, ``make reserved-timing`` in the ``make
+signoff`` of run 18 reads 23.7 ps on it with the tracks empty and 20.4 ps with
+them filled and the coupling counted twice.
 
 In a flat run the top reads the block's netlist and SPEF and times the inside
 at FF, where it must see hold of at least 0. It has the margin above only if it
@@ -425,8 +417,9 @@ order of each chain, with the inversion at each flop's scan input, into
 there. In shift, ``scan_en`` is 1, ``clk`` runs at 100 MHz and each clock gate
 inside is open. The block's shift constraints give each port, ``scan_en`` and
 the scan pins included, 4 ns of the 10 ns cycle from the mean clock arrival,
-with a minimum of 0 and 10 fF on each output. Sign-off met them at every corner
-in run 13, on the layout of run 11, and the sign-off of run 18 is not in yet.
+with a minimum of 0 and 10 fF on each output. The sign-off of run 18 met them
+at every corner, with at least 5.48 ns of setup slack and 10.7 ps of hold
+slack.
 Inside, ``scan_en`` drives a tree of BUFx4 cells with at most 40 loads each.
 The shift constraints are not handed over, so the top writes shift constraints
 with these numbers.
@@ -475,10 +468,16 @@ was (see Hold margin).
 
 ``make handoff RUN=N`` ends by writing ``build/handoff/manifest.txt``. It holds
 the commit that the views were built from, with a note if the working tree had
-local changes, the run, and the sha256 of each of the eight views. The views
-described here were built for run 18 from commit 02f38b1 without local
-changes. The hand-off check passed all 33 of its checks on them, and ``make
-handoff-check-bad`` showed that it refuses each of its six broken views.
+local changes, the run, and the sha256 of each of the eight views.
+
+Release 1.0 is commit 1d8641d, whose ``make signoff`` in run 18 gave SIGNOFF
+PASS. The views described here were built by ``make handoff RUN=18`` on the
+layout of that run, first at commit 02f38b1 and then again at commit 1d8641d,
+which changes only ``runs/signoff.csv``, the sign-off figures on record. The
+second call rewrote no view, passed the check again and wrote the manifest,
+which names commit 1d8641d without local changes. The hand-off check passed
+all 33 of its checks on the views, and ``make handoff-check-bad`` showed that
+it refuses each of its six broken views (RTU runs, run 19).
 
 The SDC is the ``func`` mode as the SS session timed it. Its port delays count
 from the clock pin of one flop at the tree's mean arrival, named in the file
@@ -489,12 +488,14 @@ There is no typical Liberty, and the ``shift`` constraints are not handed over.
 Open items
 ----------
 
-Sign-off's pending list of run 13 holds two of the project's targets, which the
-block is handed over with rather than closed. Neither changes a view or a figure
-above. The list of run 18 comes with its sign-off, and the table gives what the
-layout of run 18 shows for each item until then.
+Sign-off's pending list holds one of the project's targets, ``layout_cells``,
+which the block is handed over with rather than closed. It changes no view and
+no figure above. The list of run 13 also held the global route reserve, because
+global routing of run 11 ended with 64 gcell edges one track over the reserved
+capacity. Global routing of run 18 ends with no gcell edge over its reserved
+capacity, so that item is closed.
 
-.. list-table:: Sign-off's pending list of run 13 on the layout of run 11, and the layout of run 18
+.. list-table:: Sign-off's pending list, layout of run 18
    :header-rows: 1
    :widths: 18 42 40
 
@@ -502,23 +503,14 @@ layout of run 18 shows for each item until then.
      - What it is
      - For integration
    * - Placed size
-     - 118,687 placed cells on the layout of run 11 (38,802 scan flops, 5,734
-       clock buffers and about 8,500 hold buffers) against the requirement's
-       about 50,000. The layout of run 18 has 117,581, with 7,820 hold
-       buffers inserted by its stages. The synthesized netlist passes the size
-       check (96,630 of at most 150,000), and the RTU specification, section
-       Size, corrects the planned size.
+     - 117,581 placed cells on the layout of run 18 (38,802 scan flops, 5,548
+       clock buffers and 7,820 hold buffers) against the requirement's about
+       50,000. The synthesized netlist passes the size check (96,630 of at
+       most 150,000), and the RTU specification, section Size, corrects the
+       planned size.
      - Nothing changes in the outline, the pins or the views. The cells are in
        the power, IR and timing figures above, so the top budgets them as
        given.
-   * - Global route reserve
-     - Global routing of run 11 ends with 64 gcell edges one track over the
-       reserved capacity, beside the node banks' outer edges, and none over
-       the real tracks. Global routing of run 18 ends with no gcell edge over
-       its reserved capacity. Detailed routing is clean in both.
-     - The router and DRC checks are clean and no block shape lies on a
-       reserved track, so the top sees nothing of it. Whether the item leaves
-       the list is for the sign-off of run 18 to show.
 
 Not run
 -------
