@@ -48,7 +48,11 @@ check lines and the head of the manifest::
     commit 02f38b1121b427ff5457e0c51b2fd2be9e2c7ca0
     run 18
 
-The commit line carries no note of local changes. These slacks are timed with
+The commit line carries no note of local changes. Once the record of the
+new layout was committed (1d8641d, which changes only ``runs/signoff.csv``),
+``make handoff RUN=18`` ran again in the same clone. It rewrote no view,
+passed the same 33 checks and wrote the manifest again, now naming commit
+1d8641d. These slacks are timed with
 the hand-off SDC, which has no driving cell on the inputs, on the extraction of
 the hand-off sessions. They can't be compared with the margin figures below,
 which use the source SDC with a BUFx4 before each input. The check's log holds
