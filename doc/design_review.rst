@@ -270,8 +270,8 @@ gave.
      - ``make floorplan-pictures`` draws the final placement with the ten
        macros labelled by role, the pins and the cell density, and the
        global-route congestion map.
-     - Drawn for run 11 (run 16) and for the final layout (run 18), shown in
-       the specification's Floorplan section.
+     - Drawn for run 11 (run 16) and for the final layout of run 18 (run 19),
+       shown in the specification's Floorplan section.
    * - R22
      - Medium
      - Where the timing margin lies, and what the 8,500 hold buffers and 5,734
@@ -281,4 +281,6 @@ gave.
        classes every hold and clock buffer. The SRAM inputs' class was removed
        by an earlier SRAM clock in a trial that cost the global-route reserve
        (run 17), and the record names the cause of each class.
-     - Run 16 on the layout of run 11 and run 18 on the final layout.
+     - Run 16 on the layout of run 11 and run 19 on the final layout of run
+       18, which has 7,820 hold buffers (8,530 in run 11) and 5,548 clock
+       buffers (5,734).
