@@ -357,3 +357,52 @@ handoff-check-bad: handoff
 	    grep -q "^FAIL $$4:" $(HANDOFF_DIR)/bad/$$1.log || { echo "$$1: failed, but not on $$4"; exit 1; }; \
 	    echo "$$1: `grep -m1 "^FAIL $$4:" $(HANDOFF_DIR)/bad/$$1.log | cut -c1-150`"; \
 	done
+
+# hand-off model against flat timing
+# Each corner is timed twice in sessions of their own: flat, from the hand-off netlist and SPEF (at SS
+# the extraction with the reserved tracks filled, which the SS Liberty holds), and through the Liberty
+# model and abstract in a top that holds one copy. The flat session takes no credit for a clock path
+# shared inside the block (MODEL_CRPR=0), since a path at the top shares only the clock up to the clk port.
+MODEL_DIR ?= $(BUILD)/model_check
+# MODEL_CRPR=1 times the flat block with that credit, as its own sign-off does, for comparison only.
+MODEL_CRPR ?= 0
+model_check_spef_ss = $(handoff_filled_ss)
+model_check_spef_ff = $(HANDOFF_DIR)/rtu_ff.spef
+# $(call model_check_run,MODE,CORNER,LIBERTY,REPORT)
+model_check_run = MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) SPEF=$(model_check_spef_$(2)) MODEL_LIB=$(3) \
+	REPORT=$(4) THREADS=$(THREADS) CRPR=$(MODEL_CRPR) $(call pnr_run,flow/model_check.tcl,$(basename $(4)).log)
+model_check_compare = python3 scripts/compare_model.py $(1) $(2) > $(3); status=$$?; \
+	grep -v '^FAIL' $(3); grep -m5 '^FAIL' $(3); exit $$status
+
+.PHONY: handoff-model-check handoff-model-check-bad
+
+handoff-model-check:
+	@for view in $(handoff_views) $(handoff_filled_ss); do \
+	    test -f $$view || { echo "handoff-model-check: no $$view, which make handoff writes"; exit 1; }; \
+	done
+	@mkdir -p $(MODEL_DIR)
+	$(call model_check_run,flat,ss,,$(MODEL_DIR)/flat_ss.txt)
+	$(call model_check_run,model,ss,$(HANDOFF_DIR)/rtu_ss.lib,$(MODEL_DIR)/model_ss.txt)
+	$(call model_check_run,flat,ff,,$(MODEL_DIR)/flat_ff.txt)
+	$(call model_check_run,model,ff,$(HANDOFF_DIR)/rtu_ff.lib,$(MODEL_DIR)/model_ff.txt)
+	@status=0; for corner in ss ff; do \
+	    ( $(call model_check_compare,$(MODEL_DIR)/flat_$$corner.txt,$(MODEL_DIR)/model_$$corner.txt,$(MODEL_DIR)/compare_$$corner.txt) ) \
+	    || status=1; \
+	done; exit $$status
+
+# The comparison must refuse the SS model read as the FF one, as a session with both corners loaded
+# would write it, and a model report cut after its first half.
+handoff-model-check-bad:
+	@test -f $(MODEL_DIR)/flat_ff.txt -a -f $(MODEL_DIR)/top_ff.sdc -a -f $(MODEL_DIR)/model_ff.txt \
+	    || { echo "handoff-model-check-bad: run make handoff-model-check first"; exit 1; }
+	@mkdir -p $(MODEL_DIR)/bad
+	cp $(MODEL_DIR)/top_ff.sdc $(MODEL_DIR)/bad/top_ff.sdc
+	@$(call model_check_run,model,ff,$(HANDOFF_DIR)/rtu_ss.lib,$(MODEL_DIR)/bad/model_ff.txt)
+	head -n $$(( $$(wc -l < $(MODEL_DIR)/model_ff.txt) / 2 )) $(MODEL_DIR)/model_ff.txt > $(MODEL_DIR)/bad/half_ff.txt
+	@for case in "corner $(MODEL_DIR)/bad/model_ff.txt optimistic" "half $(MODEL_DIR)/bad/half_ff.txt only in the flat report"; do \
+	    name=$${case%% *}; rest=$${case#* }; report=$${rest%% *}; expect=$${rest#* }; \
+	    if python3 scripts/compare_model.py $(MODEL_DIR)/flat_ff.txt $$report > $(MODEL_DIR)/bad/$$name.txt; then \
+	        echo "$$name: the comparison passed a broken model"; exit 1; fi; \
+	    grep -q "^FAIL .*$$expect" $(MODEL_DIR)/bad/$$name.txt || { echo "$$name: failed, but not as '$$expect'"; exit 1; }; \
+	    echo "$$name: $$(grep -c '^FAIL' $(MODEL_DIR)/bad/$$name.txt) failures, first: $$(grep -m1 "^FAIL .*$$expect" $(MODEL_DIR)/bad/$$name.txt)"; \
+	done
