@@ -336,6 +336,47 @@ On the layout of run 18 the west inputs have the least room. Their worst path
 runs from ``res_ready`` to the enable of the intake's ready clock gate, and it
 is also the worst setup path of the whole block at SS (see Hold margin).
 
+The table times the block flat with the hand-off SDC, whose budgets count from
+a flop inside the block, so an output's figure takes credit for the clock path
+that its flop shares with that one. A top shares only ``clk`` with the block
+and gets no such credit. ``make handoff-model-check`` times every port once
+flat without that credit and once through the Liberty model and abstract in a
+top that holds one copy, with the block's derate of 5% put on the model's
+clock-to-output arcs as the top's (RTU runs, run 21). The inputs agree within
+0.3 ps. The outputs agree within 1 ps at FF, and at SS the model reads from 1.9
+ps lower to 2.1 ps higher. Two setup checks at SS, ``scan_out[70]`` and
+``scan_out[80]`` with 147 and 174 ps of slack, are 0.06 ps beyond the check's
+bound of 2 ps, so the check fails there; this is a listed miss. Through the
+model, the top reads the outputs lower than the table:
+
+.. list-table:: Output ports through the hand-off model, run 21 (ps)
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Ports
+     - Check
+     - Table above, with credit
+     - Through the model
+   * - West outputs
+     - setup at SS, tracks filled
+     - +54.4
+     - +45.1 (``scan_out[89]``)
+   * - West outputs
+     - hold at FF
+     - +27.6
+     - +18.3 (``res_data[48]``)
+   * - East outputs
+     - setup at SS, tracks filled
+     - +165.7
+     - +156.0 (``leaf_data[74]``)
+   * - East outputs
+     - hold at FF
+     - +17.2
+     - +11.3 (``leaf_data[52]``)
+
+The figures through the model are the ones that a top sees, with or without
+the model, and the ones to budget against.
+
 Hold margin
 -----------
 
@@ -397,8 +438,8 @@ frozen.
 At the ports, the minimum outside delay of 0 counts from the block's mean
 arrival. A top register that launches into an input and is clocked earlier than
 that mean needs the difference in its outside path, less the port's hold slack
-at FF in the port table. A register that captures an output and is clocked
-later than the mean needs the same.
+at FF through the model (section Port timing). A register that captures an
+output and is clocked later than the mean needs the same.
 
 Scan
 ----
@@ -517,7 +558,9 @@ Not run
 
 These were not run, and the figures above don't cover them:
 
-* Flat timing of a shader core with copies of the block inside.
+* Flat timing of a shader core with copies of the block inside. Only one copy
+  was timed, flat and through its model, with ideal wires at its ports (run
+  21).
 * Timing with the top's real bus wires. Only the model of a minimum-width wire
   on each reserved track was timed.
 * Scan capture, at speed or slow. The scan simulation of the final netlist

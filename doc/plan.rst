@@ -848,6 +848,12 @@ Known weaknesses
 * The hand-off Liberty's setup and hold arcs carry the block's derates, but its
   clock-to-output arcs are nominal, so the top must derate the outputs itself
   (RTU integration notes, section Port timing).
+* The hand-off model agrees with the flat block within 1 ps at FF, but at SS it
+  reads two outputs' setup up to 2.06 ps higher than flat, 0.06 ps beyond the
+  bound of its check, on long output wires (RTU runs, run 21).
+* The output figures of sign-off and of the port table count from a flop inside
+  the block and take 5 to 28 ps of credit for the clock path that a port's flop
+  shares with it, which a top doesn't get (RTU runs, run 21).
 * The SRAM inputs, the scan links and the lanes' flight stages still take most
   of the 7,820 hold buffers. An earlier SRAM clock removed 760 of them but cost
   the global-route reserve (RTU runs, runs 17 and 19).
