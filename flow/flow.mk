@@ -289,9 +289,13 @@ reserved-timing-bad: $(RESERVED_DIR)/6_final.spef $(reserved_filled)
 HANDOFF_DIR ?= $(BUILD)/handoff
 handoff_sdc = $(HANDOFF_DIR)/rtu_func.sdc
 handoff_source_sdc = $(HANDOFF_DIR)/source/rtu_func.sdc
-handoff_views = $(addprefix $(HANDOFF_DIR)/,rtu.gds rtu.v rtu_func.sdc rtu_ss.spef rtu_ff.spef rtu.lef rtu_ss.lib rtu_ff.lib)
+handoff_shift_sdc = $(HANDOFF_DIR)/rtu_shift.sdc
+handoff_shift_source_sdc = $(HANDOFF_DIR)/source/rtu_shift.sdc
+handoff_views = $(addprefix $(HANDOFF_DIR)/,rtu.gds rtu.v rtu_func.sdc rtu_shift.sdc rtu_ss.spef rtu_ff.spef rtu.lef \
+	rtu_ss.lib rtu_ff.lib)
 handoff_check = python3 scripts/check_handoff.py --def $(LAYOUT_DIR)/6_final.def --netlist $(HANDOFF_DIR)/rtu.v \
-	--sdc $(if $(4),$(4),$(handoff_sdc)) --lef $(1) --slow $(2) --fast $(3) \
+	--sdc $(if $(4),$(4),$(handoff_sdc)) --shift-sdc $(if $(7),$(7),$(handoff_shift_sdc)) \
+	--lef $(1) --slow $(2) --fast $(3) \
 	--gds $(if $(5),$(5),$(HANDOFF_DIR)/rtu.gds) --spef $(HANDOFF_DIR)/rtu_ss.spef $(if $(6),$(6),$(HANDOFF_DIR)/rtu_ff.spef)
 
 .PHONY: handoff handoff-check-bad
@@ -299,6 +303,17 @@ handoff_check = python3 scripts/check_handoff.py --def $(LAYOUT_DIR)/6_final.def
 $(handoff_source_sdc): $(LAYOUT_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
+
+$(handoff_shift_source_sdc): constraints/rtu_shift.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# The shift mode is written as timed in a session of its own at SS, on the hand-off extraction.
+$(handoff_shift_sdc): $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/rtu_ss.spef $(handoff_shift_source_sdc) \
+		flow/handoff_shift.tcl flow/settings.tcl
+	$(layout_env) SDC=$(handoff_shift_source_sdc) SPEF=$(HANDOFF_DIR)/rtu_ss.spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(call pnr_run,flow/handoff_shift.tcl,$(HANDOFF_DIR)/handoff_shift.log)
+	@grep '^handoff: .* slack' $(HANDOFF_DIR)/handoff_shift.log
 
 # The SS session writes the SDC as timed, with the clock arrivals of the built tree resolved, so that
 # it stands without the helper that the source SDC calls.
@@ -327,7 +342,7 @@ $(HANDOFF_DIR)/rtu.v: $(LAYOUT_DIR)/6_final.odb
 handoff: $(handoff_views)
 	$(call handoff_check,$(HANDOFF_DIR)/rtu.lef,$(HANDOFF_DIR)/rtu_ss.lib,$(HANDOFF_DIR)/rtu_ff.lib) \
 	    > $(HANDOFF_DIR)/check.log || { grep -v '^PASS' $(HANDOFF_DIR)/check.log; exit 1; }
-	@grep -E '^PASS (lef/m7_reserved|corners|gds/instances|spef/corners)|^check_handoff' $(HANDOFF_DIR)/check.log
+	@grep -E '^PASS (lef/m7_reserved|corners|gds/instances|spef/corners|sdc_shift/mode)|^check_handoff' $(HANDOFF_DIR)/check.log
 	{ echo "# RTU hand-off views, written by make handoff"; \
 	  echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')"; \
 	  echo "run $(or $(RUN),not recorded)"; \
@@ -336,7 +351,7 @@ handoff: $(handoff_views)
 
 # The check must refuse the raw abstract, whose M7 blockage covers the reserved tracks, an abstract
 # without one pin, the SS Liberty handed in as the FF one, the source SDC, which calls a helper, a GDS
-# without the tap cells, and an FF SPEF cut short.
+# without the tap cells, an FF SPEF cut short, and the func SDC handed in as the shift one.
 handoff-check-bad: handoff
 	@mkdir -p $(HANDOFF_DIR)/bad
 	awk '/^  PIN leaf_valid$$/ { skip = 1 } !skip { print } /^  END leaf_valid$$/ { skip = 0 }' \
@@ -350,9 +365,10 @@ handoff-check-bad: handoff
 	             "corner $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ss.lib corners/clock_to_output" \
 	             "sdc $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ff.lib sdc/standalone $(handoff_source_sdc)" \
 	             "gds $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ff.lib gds/instances $(handoff_sdc) $(HANDOFF_DIR)/bad/taps.gds" \
-	             "spef $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ff.lib spef/corners $(handoff_sdc) $(HANDOFF_DIR)/rtu.gds $(HANDOFF_DIR)/bad/half.spef"; do \
+	             "spef $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ff.lib spef/corners $(handoff_sdc) $(HANDOFF_DIR)/rtu.gds $(HANDOFF_DIR)/bad/half.spef" \
+	             "shift $(HANDOFF_DIR)/rtu.lef $(HANDOFF_DIR)/rtu_ff.lib sdc_shift/mode $(handoff_sdc) $(HANDOFF_DIR)/rtu.gds $(HANDOFF_DIR)/rtu_ff.spef $(handoff_sdc)"; do \
 	    set -- $$case; \
-	    if $(call handoff_check,$$2,$(HANDOFF_DIR)/rtu_ss.lib,$$3,$${5:-$(handoff_sdc)},$${6:-$(HANDOFF_DIR)/rtu.gds},$${7:-$(HANDOFF_DIR)/rtu_ff.spef}) > $(HANDOFF_DIR)/bad/$$1.log; then \
+	    if $(call handoff_check,$$2,$(HANDOFF_DIR)/rtu_ss.lib,$$3,$${5:-$(handoff_sdc)},$${6:-$(HANDOFF_DIR)/rtu.gds},$${7:-$(HANDOFF_DIR)/rtu_ff.spef},$${8:-$(handoff_shift_sdc)}) > $(HANDOFF_DIR)/bad/$$1.log; then \
 	        echo "$$1: the check passed a broken view"; exit 1; fi; \
 	    grep -q "^FAIL $$4:" $(HANDOFF_DIR)/bad/$$1.log || { echo "$$1: failed, but not on $$4"; exit 1; }; \
 	    echo "$$1: `grep -m1 "^FAIL $$4:" $(HANDOFF_DIR)/bad/$$1.log | cut -c1-150`"; \

@@ -2,7 +2,7 @@
 """Checks the hand-off views against the routed block and against each other.
 
     python3 scripts/check_handoff.py --def build/layout/6_final.def --netlist build/handoff/rtu.v \
-        --sdc build/handoff/rtu_func.sdc --lef build/handoff/rtu.lef \
+        --sdc build/handoff/rtu_func.sdc --shift-sdc build/handoff/rtu_shift.sdc --lef build/handoff/rtu.lef \
         --slow build/handoff/rtu_ss.lib --fast build/handoff/rtu_ff.lib \
         [--gds build/handoff/rtu.gds --spef build/handoff/rtu_ss.spef build/handoff/rtu_ff.spef]
 """
@@ -18,6 +18,8 @@ RESERVED_EVERY = 3
 WIRE_WIDTH = 32
 SPACING = 32
 SUPPLY_PINS = {"VDD", "VSS"}
+# The modes as the specification gives them: clock period in ps and the value that holds scan_en
+MODES = {"sdc": (1000.0, "0"), "sdc_shift": (10000.0, "1")}
 
 
 class Report:
@@ -94,15 +96,15 @@ def constant_ports(path):
     return set(re.findall(r"set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\s\}\]]+)", text))
 
 
-def check_sdc(report, path, ports, constants):
-    """The SDC must be plain constraints that a top can read without the block's scripts."""
+def check_sdc(report, name, path, ports, constants):
+    """The SDC must be plain constraints that a top can read without the block's scripts, for its mode."""
     with open(path) as handle:
         lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
     # Names in braces are literal, and the netlist's register names hold a $.
     scripted = [line for line in lines
                 if re.match(r"(source|proc|package|namespace|if|foreach|set)\s", line)
                 or "$" in re.sub(r"\{[^{}]*\}", "", line)]
-    report.check("sdc/standalone", not scripted,
+    report.check(f"{name}/standalone", not scripted,
                  f"{len(lines)} lines, {len(scripted)} that run or call scripts, such as {scripted[:2]}")
 
     clocks = [line for line in lines if re.match(r"create_clock\s.*\[get_ports \{?clk\}?\]", line)]
@@ -113,9 +115,15 @@ def check_sdc(report, path, ports, constants):
             delayed.setdefault(match.group(3) or match.group(4), set()).add(match.group(2))
     wanted = [port for port in ports if port != "clk" and port not in constants]
     missing = [port for port in wanted if delayed.get(port) != {"max", "min"}]
-    report.check("sdc/ports", len(clocks) == 1 and not missing,
+    report.check(f"{name}/ports", len(clocks) == 1 and not missing,
                  f"clock clk defined {len(clocks)} times, {len(wanted) - len(missing)} of {len(wanted)} "
                  f"ports with max and min delays, without: {missing[:3]}")
+
+    period, scan_en = MODES[name]
+    periods = [float(match) for line in clocks for match in re.findall(r"-period\s+([0-9.]+)", line)]
+    held = re.findall(r"set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?scan_en\}?\]", "\n".join(lines))
+    report.check(f"{name}/mode", periods == [period] and held == [scan_en],
+                 f"clock period {periods} ps (wanted {period:.0f}), scan_en held at {held} (wanted {scan_en})")
 
 
 def read_lef(path):
@@ -450,7 +458,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc", required=True, help="the func SDC")
+    parser.add_argument("--shift-sdc", required=True, help="the shift SDC")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
@@ -464,7 +473,8 @@ def main():
     constants = constant_ports(args.sdc)
     tied = tied_outputs(args.netlist, [port for port in ports if ports[port] == "output"])
     check_lef(report, args, die, ports)
-    check_sdc(report, args.sdc, ports, constants)
+    check_sdc(report, "sdc", args.sdc, ports, constants)
+    check_sdc(report, "sdc_shift", args.shift_sdc, ports, constant_ports(args.shift_sdc))
     if args.gds or args.spef:
         components = def_components(args.def_path)
         instances = netlist_instances(args.netlist)
