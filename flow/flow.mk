@@ -352,7 +352,7 @@ handoff: $(handoff_views)
 # The check must refuse the raw abstract, whose M7 blockage covers the reserved tracks, an abstract
 # without one pin, the SS Liberty handed in as the FF one, the source SDC, which calls a helper, a GDS
 # without the tap cells, an FF SPEF cut short, and the func SDC handed in as the shift one.
-handoff-check-bad: handoff
+handoff-check-bad: $(handoff_views)
 	@mkdir -p $(HANDOFF_DIR)/bad
 	awk '/^  PIN leaf_valid$$/ { skip = 1 } !skip { print } /^  END leaf_valid$$/ { skip = 0 }' \
 	    $(HANDOFF_DIR)/rtu.lef > $(HANDOFF_DIR)/bad/pin.lef
