@@ -462,8 +462,8 @@ with a minimum of 0 and 10 fF on each output. The sign-off of run 18 met them
 at every corner, with at least 5.48 ns of setup slack and 10.7 ps of hold
 slack.
 Inside, ``scan_en`` drives a tree of BUFx4 cells with at most 40 loads each.
-The shift constraints are not handed over, so the top writes shift constraints
-with these numbers.
+The hand-off SDC of the ``shift`` mode, ``rtu_shift.sdc``, holds these numbers
+as timed (see Hand-off views).
 
 Hand-off views
 --------------
@@ -490,8 +490,9 @@ Liberty FF      ``make handoff``         Timing at FF, 0.77 V, 0 C, on the block
 SPEF            ``make handoff``         Routed parasitics with the reserved tracks
                 (``rtu_ss.spef``,        empty and couplings kept, one file a corner
                 ``rtu_ff.spef``)
-SDC             ``make handoff``         The ``func`` mode as timed, without driving
-                (``rtu_func.sdc``)       cells
+SDC             ``make handoff``         The ``func`` and ``shift`` modes as timed,
+                (``rtu_func.sdc``,       without driving cells
+                ``rtu_shift.sdc``)
 ==============  =======================  =============================================
 
 The views are written into ``build/handoff/``. Each corner's Liberty and SPEF
@@ -509,7 +510,7 @@ was (see Hold margin).
 
 ``make handoff RUN=N`` ends by writing ``build/handoff/manifest.txt``. It holds
 the commit that the views were built from, with a note if the working tree had
-local changes, the run, and the sha256 of each of the eight views.
+local changes, the run, and the sha256 of each of the nine views.
 
 Release 1.0 is commit 1d8641d, whose ``make signoff`` in run 18 gave SIGNOFF
 PASS. The views described here were built by ``make handoff RUN=18`` on the
@@ -520,11 +521,22 @@ which names commit 1d8641d without local changes. The hand-off check passed
 all 33 of its checks on the views, and ``make handoff-check-bad`` showed that
 it refuses each of its six broken views (RTU runs, run 19).
 
-The SDC is the ``func`` mode as the SS session timed it. Its port delays count
-from the clock pin of one flop at the tree's mean arrival, named in the file
-with ``-reference_pin``, so the file stands without any script of ours. It has
+Release 1.0 has no ``shift`` SDC. Commit f2f9079 adds it to ``make handoff``,
+which built the views again from the same layout at commit e9a17b5 in run 22:
+the eight views
+above came out byte for byte as in release 1.0, ``rtu_shift.sdc`` is new, the
+check passed all 37 of its checks, the four new ones on the two SDC files, and
+``make handoff-check-bad`` refused a seventh broken view, the ``func`` SDC
+handed in as the ``shift`` one (RTU runs, run 22).
+
+The SDC files are the ``func`` and ``shift`` modes as an SS session timed each,
+the ``shift`` one in a session of its own. Their port delays count from the
+clock pin of one flop at the tree's mean arrival, named in the file with
+``-reference_pin``, so each file stands without any script of ours. They have
 the loads of the budgets and no driving cell, because the top brings its own.
-There is no typical Liberty, and the ``shift`` constraints are not handed over.
+``rtu_func.sdc`` holds ``scan_en`` at 0 with a 1,000 ps clock, and
+``rtu_shift.sdc`` holds it at 1 with a 10,000 ps clock; the hand-off check
+reads both values. There is no typical Liberty.
 
 Open items
 ----------
