@@ -513,7 +513,8 @@ the commit that the views were built from, with a note if the working tree had
 local changes, the run, and the sha256 of each of the nine views.
 
 Release 1.0 is commit 1d8641d, whose ``make signoff`` in run 18 gave SIGNOFF
-PASS. The views described here were built by ``make handoff RUN=18`` on the
+PASS and whose release sign-off, with nothing allowed open, passed too (RTU
+runs, run 20). The views described here were built by ``make handoff RUN=18`` on the
 layout of that run, first at commit 02f38b1 and then again at commit 1d8641d,
 which changes only ``runs/signoff.csv``, the sign-off figures on record. The
 second call rewrote no view, passed the check again and wrote the manifest,

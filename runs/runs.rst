@@ -26,7 +26,7 @@ Run  Change                  Stage reached     WNS       TNS     Hold         Ov
 17   scan path, row gaps     routed, GDS       +23.7     0       +11.2        0             0      33,616      117,581
 18   make signoff, clean     sign-off, PASS    +27.3     0       +10.7        0             0      33,616      117,581
 19   hand-off, margin of 18  hand-off views    +22.3     0       +11.2        0             0      33,616      117,581
-20   release 1.0 bars        not ended         n/a       n/a     n/a          n/a           n/a    33,616      117,581
+20   release 1.0 bars        sign-off, PASS    +27.3     0       +10.7        n/a           0      33,616      117,581
 21   model against flat      hand-off views    n/a       n/a     n/a          n/a           n/a    33,616      117,581
 22   shift SDC handed off    hand-off views    n/a       n/a     n/a          n/a           n/a    33,616      117,581
 ===  ======================  ================  ========  ======  ===========  ============  =====  ==========  =======
