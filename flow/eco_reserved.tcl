@@ -321,8 +321,8 @@ proc rebuild_round {round changes dir} {
     check_placement
     if {[info commands eco_wiring_faults] ne ""} {
         set faults [eco_wiring_faults]
-        if {$faults > 0} {
-            error "round $round: $faults wiring faults after the route"
+        if {$faults > $::wiring_faults_before} {
+            error "round $round: $faults wiring faults after the route, $::wiring_faults_before before the ECO"
         }
     }
 }
@@ -348,6 +348,13 @@ proc connectivity {} {
 }
 
 # rounds
+# The main route can leave rings of one net on M1, which the router does not count as violations.
+# A round fails only on faults that it adds.
+set wiring_faults_before 0
+if {[info commands eco_wiring_faults] ne ""} {
+    set wiring_faults_before [eco_wiring_faults]
+    puts "eco: $wiring_faults_before wiring faults before the first round"
+}
 set summary_rows {}
 set size_log [open $eco_dir/sized.tsv w]
 puts $size_log "round\tinstance\tfrom\tto"
