@@ -64,9 +64,11 @@ module rtu_fifo #(
   end
 
   // ring entries
+  // The ring stores each word's complement. The kit's small flops have only an inverted output and most words
+  // come straight from a register, so neither the write nor the read side needs an inverter.
   for (genvar i = 0; i < RING; i++) begin : g_entry
     logic             entry_clk;
-    logic [WIDTH-1:0] entry_q;
+    logic [WIDTH-1:0] entry_inverted_q;
 
     rtu_clock_gate u_gate (
       .clk         (clk),
@@ -76,10 +78,10 @@ module rtu_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= write_data;
+      entry_inverted_q <= ~write_data;
     end
 
-    assign ring_q[i] = entry_q;
+    assign ring_q[i] = ~entry_inverted_q;
   end
 
   // pointers and level

@@ -213,9 +213,15 @@ module rtu_lane
     .gated_clk   (stage_2_clk)
   );
 
+  // The kit's small flops have an inverted output only, so stages 2 to 10 store true and complement in turn and
+  // a copy from one stage to the next needs no inverter. Stage 2 and the even flight stages hold the complement.
+  context_t context_2_inverted;
+
   always_ff @(posedge stage_2_clk) begin
-    context_2 <= context_1;
+    context_2_inverted <= ~context_1;
   end
+
+  assign context_2 = ~context_2_inverted;
 
   // node decode and axis select
   logic [1:0]  node_kind;
@@ -275,7 +281,6 @@ module rtu_lane
 
   for (genvar s = 3; s <= 10; s++) begin : g_flight
     flight_t flight_in;
-    flight_t flight_stage_q;
 
     if (s == 3) begin : g_first
       assign flight_in = flight_2;
@@ -283,11 +288,23 @@ module rtu_lane
       assign flight_in = flight_q[s-1];
     end
 
-    always_ff @(posedge stage_clk[s]) begin
-      flight_stage_q <= flight_in;
-    end
+    if (s % 2 == 0) begin : g_inverted
+      flight_t flight_stage_inverted_q;
 
-    assign flight_q[s] = flight_stage_q;
+      always_ff @(posedge stage_clk[s]) begin
+        flight_stage_inverted_q <= ~flight_in;
+      end
+
+      assign flight_q[s] = ~flight_stage_inverted_q;
+    end else begin : g_true
+      flight_t flight_stage_q;
+
+      always_ff @(posedge stage_clk[s]) begin
+        flight_stage_q <= flight_in;
+      end
+
+      assign flight_q[s] = flight_stage_q;
+    end
   end
 
   // only split steps start the adder and the multiplier

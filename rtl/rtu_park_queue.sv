@@ -89,9 +89,11 @@ module rtu_park_queue
   end
 
   // payload entries
+  // Each entry stores the complement of its word, which comes straight from the lane's cycle-11 registers,
+  // so that the kit's inverted-output flops need no inverter on either side.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic  entry_clk;
-    park_t entry_q;
+    park_t entry_inverted_q;
 
     rtu_clock_gate u_gate (
       .clk         (clk),
@@ -101,10 +103,10 @@ module rtu_park_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= write_payload;
+      entry_inverted_q <= ~write_payload;
     end
 
-    assign payload_q[i] = entry_q;
+    assign payload_q[i] = ~entry_inverted_q;
   end
 
   no_overflow: assert property (@(posedge clk) disable iff (rst) (~rst & write_valid) |-> ~(|(valid_q & write_pointer_q)));
