@@ -1,9 +1,9 @@
-# Reports on the routed layout: pictures of the floorplan, and where the timing margin is
+# Reports on the routed layout: pictures of the floorplan, where the timing margin is, and the area by class
 
 PICTURE_DIR ?= $(BUILD)/pictures
 MARGIN_DIR  ?= $(BUILD)/margin
 
-.PHONY: floorplan-pictures floorplan-pictures-bad doc-floorplan-pictures margin-report
+.PHONY: floorplan-pictures floorplan-pictures-bad doc-floorplan-pictures margin-report area-report area-report-bad
 
 # floorplan pictures
 $(PICTURE_DIR)/cells.png $(PICTURE_DIR)/floorplan.txt &: $(LAYOUT_DIR)/6_final.odb scripts/floorplan_picture.tcl
@@ -75,3 +75,36 @@ $(MARGIN_DIR)/summary.txt: $(margin_ss) $(margin_ff) $(LAYOUT_DIR)/5_cts.def $(L
 margin-report: $(MARGIN_DIR)/summary.txt
 	@grep -h '^margin:' $(MARGIN_DIR)/margin_ss.log $(MARGIN_DIR)/margin_ff.log
 	@echo "summary in $(MARGIN_DIR)/summary.txt"
+
+# area by class
+# The report reads the final DEF and depends on it, not on the database, so a finished layout such as
+# a release's is read as it stands and no stage is asked for. AREA_DIR takes the report elsewhere
+# where LAYOUT_DIR must not be written. The power column comes from the sign-off's power check of the
+# same layout, where that run lies beside it.
+AREA_DIR     ?= $(LAYOUT_DIR)
+AREA_NETLIST ?= $(dir $(LAYOUT_DIR))synth/rtu.v
+AREA_POWER   ?= $(dir $(LAYOUT_DIR))signoff/rtu/power/instances.tsv
+area_report = python3 scripts/area_report.py $(1) $(addprefix --lef ,$(gds_lefs))
+
+$(AREA_DIR)/area_report.txt: $(LAYOUT_DIR)/6_final.def $(wildcard $(AREA_POWER)) scripts/area_report.py scripts/margin_summary.py
+	@mkdir -p $(@D)
+	{ echo "make area-report LAYOUT_DIR=$(LAYOUT_DIR) AREA_DIR=$(AREA_DIR), from $<"; echo; \
+	  $(call area_report,$<) --netlist $(AREA_NETLIST) \
+	    $(if $(wildcard $(AREA_POWER)),--power $(AREA_POWER) --limits signoff/rtu.limits.toml); } > $@
+
+area-report: $(AREA_DIR)/area_report.txt
+	@sed -n '/^Class /,/^Fillers/{p;/^Fillers/q}' $<
+	@echo "report in $<"
+
+# A missing DEF, one with a flop on a master that no LEF sizes, and one cut short in its nets must
+# each be refused.
+area-report-bad: $(LAYOUT_DIR)/6_final.def
+	@mkdir -p $(AREA_DIR)/bad
+	sed '0,/ SDFHx1_ASAP7_75t_L /s// SDFHx9_ASAP7_75t_L /' $< > $(AREA_DIR)/bad/unknown_cell.def
+	head -n $$(( $$(wc -l < $<) / 2 )) $< > $(AREA_DIR)/bad/cut_short.def
+	rm -f $(AREA_DIR)/bad/missing.def
+	@for case in missing unknown_cell cut_short; do \
+	    if $(call area_report,$(AREA_DIR)/bad/$$case.def) > $(AREA_DIR)/bad/$$case.txt 2>&1; then \
+	        echo "$$case: the report passed a broken DEF"; exit 1; fi; \
+	    echo "$$case: `tail -1 $(AREA_DIR)/bad/$$case.txt`"; \
+	done

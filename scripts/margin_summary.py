@@ -90,6 +90,16 @@ def path_section(title, rows, own=None):
     return f"{title}\n\n{rst_table(header, table)}\n\n" + "\n".join(names) + "\n"
 
 
+def clock_kind(row):
+    """What a clock-tree buffer drives, as the keys of CLOCK_CLASSES."""
+    return "+".join(name for name in ("buffers", "registers", "logic_gates", "sram_gates", "srams", "other")
+                    if int(row[name]) > 0)
+
+
+def capture_group(pin):
+    return re.sub(r"^g_lane\[\*\]\.u_lane\.", "lane ", register_group(pin))
+
+
 def hold_class(row):
     if row["end_kind"] == "none":
         return "none"
@@ -155,7 +165,7 @@ def hold_section(rows, stages, last_stage):
             + rst_table(header, table) + "\n")
 
     functional = [row for row in rows if hold_class(row) == "functional"]
-    groups = Counter(re.sub(r"^g_lane\[\*\]\.u_lane\.", "lane ", register_group(row["end"])) for row in functional)
+    groups = Counter(capture_group(row["end"]) for row in functional)
     group_rows = [[name, f"{count:,}"] for name, count in groups.most_common(8)]
     rest = len(functional) - sum(count for _, count in groups.most_common(8))
     group_rows.append(["others", f"{rest:,}"])
@@ -197,13 +207,10 @@ def sram_section(rows, sram_ss, sram_ff):
 
 
 def clock_section(rows):
-    def kind(row):
-        return "+".join(name for name in ("buffers", "registers", "logic_gates", "sram_gates", "srams", "other")
-                        if int(row[name]) > 0)
     table = []
     total = Counter()
     for key, title in CLOCK_CLASSES:
-        members = [row for row in rows if kind(row) == key]
+        members = [row for row in rows if clock_kind(row) == key]
         if not members:
             continue
         port = sum(1 for row in members if row["tree"] == "port")
@@ -211,7 +218,7 @@ def clock_section(rows):
         sinks = sum(int(row["registers"]) + int(row["logic_gates"]) + int(row["sram_gates"]) for row in members)
         total.update({"port": port, "gated": gated, "sinks": sinks})
         table.append([title, f"{port:,}", f"{gated:,}", f"{len(members):,}", f"{sinks:,}"])
-    other = [row for row in rows if kind(row) not in dict(CLOCK_CLASSES)]
+    other = [row for row in rows if clock_kind(row) not in dict(CLOCK_CLASSES)]
     if other:
         table.append(["Other mixes", "", "", f"{len(other):,}", ""])
     table.append(["Total", f"{total['port']:,}", f"{total['gated']:,}", f"{len(rows):,}", f"{total['sinks']:,}"])
