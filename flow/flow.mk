@@ -323,10 +323,12 @@ $(handoff_sdc): $(HANDOFF_DIR)/rtu_ss.lib
 handoff_filled_ss = $(RESERVED_DIR)/6_final_filled_x2.spef
 
 $(HANDOFF_DIR)/rtu_ss.lib $(HANDOFF_DIR)/rtu_ss.spef: $(RESERVED_DIR)/6_final_filled_x2.spef
-$(HANDOFF_DIR)/rtu_%.lib $(HANDOFF_DIR)/rtu_%.spef: $(LAYOUT_DIR)/6_final.odb $(handoff_source_sdc) flow/handoff.tcl flow/settings.tcl
+$(HANDOFF_DIR)/rtu_%.lib $(HANDOFF_DIR)/rtu_%.spef: $(LAYOUT_DIR)/6_final.odb $(handoff_source_sdc) flow/handoff.tcl flow/settings.tcl \
+		scripts/output_margin.py
 	$(layout_env) SDC=$(handoff_source_sdc) CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) FILLED_SPEF=$(handoff_filled_$*) \
 	    $(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$*.log)
 	@grep '^handoff: .* slack' $(HANDOFF_DIR)/handoff_$*.log
+	python3 scripts/output_margin.py $(HANDOFF_DIR)/rtu_$*_raw.lib $(HANDOFF_DIR)/rtu_$*_probes.tsv $(HANDOFF_DIR)/rtu_$*.lib
 
 $(HANDOFF_DIR)/rtu.lef: $(HANDOFF_DIR)/rtu_ss.lib scripts/abstract_m7.py
 	python3 scripts/abstract_m7.py $(HANDOFF_DIR)/rtu_raw.lef $@

@@ -52,8 +52,8 @@ if {[info exists ::env(FILLED_SPEF)] && $::env(FILLED_SPEF) ne ""} {
 }
 
 # timing model
-write_timing_model -library_name rtu_$corner -cell_name rtu $handoff_dir/rtu_$corner.lib
-puts "handoff: wrote $handoff_dir/rtu_$corner.lib and $spef"
+write_timing_model -library_name rtu_$corner -cell_name rtu $handoff_dir/rtu_${corner}_raw.lib
+puts "handoff: wrote $handoff_dir/rtu_${corner}_raw.lib and $spef"
 
 # abstract
 # The whole die is blocked on every layer in use; the M7 blockage is then cut back to the free
@@ -62,3 +62,28 @@ if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/rtu_raw.lef
     puts "handoff: wrote $handoff_dir/rtu_raw.lef"
 }
+
+# output probes
+# The model keeps only two to six load points in a clock-to-output table, and behind a long output
+# wire the delay bends between them, so a straight line from point to point read scan_out[80] 2 ps
+# early at SS. Every output is timed here at a range of port loads, without derates like the model's
+# arcs, and scripts/output_margin.py moves each table to the safe side of these arrivals.
+unset_timing_derate
+set probe_loads {0 2 4 7 10 15 20 30 45}
+set probes [open $handoff_dir/rtu_${corner}_probes.tsv w]
+foreach port [all_outputs] {
+    foreach load $probe_loads {
+        set_load -pin_load $load $port
+        foreach delay {max min} {
+            foreach edge {rise fall} {
+                set path [lindex [find_timing_paths -${edge}_to $port -path_delay $delay] 0]
+                if {$path ne ""} {
+                    puts $probes [format "%s\t%s\t%s\t%g\t%.3f" [get_full_name $port] $delay $edge $load \
+                        [get_property $path arrival]]
+                }
+            }
+        }
+    }
+}
+close $probes
+puts "handoff: wrote $handoff_dir/rtu_${corner}_probes.tsv"
