@@ -29,6 +29,7 @@ Run  Change                  Stage reached     WNS       TNS     Hold         Ov
 20   release 1.0 bars        sign-off, PASS    +27.3     0       +10.7        n/a           0      33,616      117,581
 21   model against flat      hand-off views    n/a       n/a     n/a          n/a           n/a    33,616      117,581
 22   shift SDC handed off    hand-off views    n/a       n/a     n/a          n/a           n/a    33,616      117,581
+24   model not optimistic    hand-off views    n/a       n/a     n/a          n/a           n/a    33,616      117,581
 ===  ======================  ================  ========  ======  ===========  ============  =====  ==========  =======
 
 Each run has a short record of its own in this folder.
