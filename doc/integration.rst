@@ -287,7 +287,11 @@ The Liberty views hold no budgets. They hold a setup and a hold arc on each
 input and a clock-to-output arc on each output, all counted from the edge at
 the ``clk`` pin, so the insertion delay is inside every arc. The setup and hold
 arcs already include the block's derates (5%, and 10% on the SRAMs), while the
-clock-to-output arcs are nominal and take the top's derate. The table gives, for
+clock-to-output arcs are nominal and take the top's derate. A clock-to-output
+table keeps only a few load points, and behind a long output wire the delay
+bends between them, so each table is moved to the safe side of the flat
+block's arrivals at port loads from 0 to 45 fF (by at most 2.2 ps at SS and
+1.4 ps at FF on the layout of run 18). The table gives, for
 each group of ports, how much room is left beyond the budget, timed with the
 hand-off SDC. The SS column with the reserved tracks filled is the
 case that the SS Liberty holds.
@@ -342,14 +346,12 @@ that its flop shares with that one. A top shares only ``clk`` with the block
 and gets no such credit. ``make handoff-model-check`` times every port once
 flat without that credit and once through the Liberty model and abstract in a
 top that holds one copy, with the block's derate of 5% put on the model's
-clock-to-output arcs as the top's (RTU runs, run 21). The inputs agree within
-0.3 ps. The outputs agree within 1 ps at FF, and at SS the model reads from 1.9
-ps lower to 2.1 ps higher. Two setup checks at SS, ``scan_out[70]`` and
-``scan_out[80]`` with 147 and 174 ps of slack, are 0.06 ps beyond the check's
-bound of 2 ps, so the check fails there; this is a listed miss. Through the
+clock-to-output arcs as the top's (RTU runs, runs 21 and 24). The inputs agree
+within 0.3 ps. No output reads higher through the model than flat, and the
+lowest reads 1.9 ps below it at SS and 1.3 ps at FF. Through the
 model, the top reads the outputs lower than the table:
 
-.. list-table:: Output ports through the hand-off model, run 21 (ps)
+.. list-table:: Output ports through the hand-off model, run 24 (ps)
    :header-rows: 1
    :widths: 22 22 28 28
 
@@ -360,7 +362,7 @@ model, the top reads the outputs lower than the table:
    * - West outputs
      - setup at SS, tracks filled
      - +54.4
-     - +45.1 (``scan_out[89]``)
+     - +44.9 (``scan_out[89]``)
    * - West outputs
      - hold at FF
      - +27.6
