@@ -30,6 +30,7 @@ Run  Change                  Stage reached     WNS       TNS     Hold         Ov
 21   model against flat      hand-off views    n/a       n/a     n/a          n/a           n/a    33,616      117,581
 22   shift SDC handed off    hand-off views    n/a       n/a     n/a          n/a           n/a    33,616      117,581
 23   area by class of 18     area report       n/a       n/a     n/a          n/a           n/a    33,616      117,581
+24   model not optimistic    hand-off views    n/a       n/a     n/a          n/a           n/a    33,616      117,581
 ===  ======================  ================  ========  ======  ===========  ============  =====  ==========  =======
 
 Each run has a short record of its own in this folder.
