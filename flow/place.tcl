@@ -48,7 +48,9 @@ proc place_near {inst x y} {
 }
 
 # global placement
-global_placement -timing_driven -density $place_density
+# Timing still weights the nets, but the placer's own buffers and sizes are not kept. Kept, they left
+# some 7,200 buffers after the clock tree, where the design and setup repairs below need about 5,100.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 save_stage 4_1_global
 
 # output ports
