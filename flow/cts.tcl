@@ -127,6 +127,8 @@ foreach {iterm net gate} $sram_clocks {
 }
 puts [format "clock: registers at %.1f ps on average at SS, SRAMs from that: %s ps" $register_arrival [join $late " "]]
 
+source [file join [file dirname [info script]] cts_gate_branches.tcl]
+
 # scan chains in tree order
 # Stitched by place alone, neighbours in a chain hang on different branches of the tree, and
 # the derates on the branches they do not share take nearly every link below hold. The flops are

@@ -112,7 +112,7 @@ doc-picture: $(LAYOUT_DIR)/rtu_final.png
 
 # clock tree
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb FORCE
-	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $< $(layout_common) flow/cts.tcl; })
+	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $< $(layout_common) flow/cts.tcl flow/cts_gate_branches.tcl; })
 
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha256
 	$(layout_env) $(call pnr_run,flow/cts.tcl,$(LAYOUT_DIR)/5_cts.log)

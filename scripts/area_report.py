@@ -25,7 +25,7 @@ ADDED = [
     ("clock", r"^(clkbuf|clkload)_"),
     ("hold", r"^hold\d+$"),
     ("setup_repair", r"^(rebuffer|split|remap|repair|place)\d+$"),
-    ("rule_repair", r"^(load_slew|max_cap|max_length)\d+$"),
+    ("rule_repair", r"^(load_slew|max_cap|max_length|wire)\d+$"),
     ("port_buffers", r"^(input|output)\d+$"),
     ("scan_enable", r"^scan_en_tree_"),
     ("scan_chain", r"^scan_end_"),
@@ -46,7 +46,7 @@ CLASSES = (
      for key, title in HOLD_CLASSES] +
     [("setup_repair", "Setup repair (rebuffer, split, remap)"),
      ("setup_repair_scan", "Setup repair on scan_en and scan links"),
-     ("rule_repair", "Slew and load repair (load_slew)"),
+     ("rule_repair", "Slew, load and long-wire repair (load_slew, wire)"),
      ("port_buffers", "Port buffers (input, output)"),
      ("scan_enable", "Scan-enable tree"),
      ("scan_chain", "Scan-chain end buffers and inverters"),
