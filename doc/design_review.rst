@@ -284,3 +284,65 @@ gave.
      - Run 16 on the layout of run 11 and run 19 on the final layout of run
        18, which has 7,820 hold buffers (8,530 in run 11) and 5,548 clock
        buffers (5,734).
+   * - R23
+     - Medium
+     - Release 1.0 placed 117,581 cells against the limit of 100,000. The
+       kit's flops have only an inverted output, so each register that copies
+       another bit for bit had an inverter in front of it (4,792 such
+       inverters fed flop D pins alone), and timing-driven placement kept
+       about 6,500 buffers of its own.
+     - Registers that copy registers store true and complement in turn, and
+       the FIFO rings and park entries store the complement. Placement keeps
+       none of its own buffers. The SRAM and port-capturing clock gates take
+       the branch that leaves the least hold. Gate copies, one gate for the
+       flight stages and a finer leaf slew were tried and not taken.
+     - Run 23 (area by class of release 1.0), run 25 (trials) and run 26:
+       109,540 placed cells. The limit is still missed and stays listed, with
+       the lane's storage as its cause.
+   * - R24
+     - Medium
+     - The hand-off model read the setup of ``scan_out[70]`` and
+       ``scan_out[80]`` at SS up to 2.06 ps higher than the flat block,
+       beyond the 2 ps bound of its check, so a top timed through it would be
+       optimistic. The clock-to-output tables keep a few load points, and the
+       delay of a long output wire curves between them.
+     - Each output's late table is raised, and its early table lowered, to
+       the flat arrivals probed at nine port loads from 0 to 45 fF, in the
+       session that writes the corner's model.
+     - Run 24 on the views of release 1.0: model minus flat at most +0.00 ps
+       at SS and FF. ``make handoff-model-check`` on release 1.1 (run 28).
+   * - R25
+     - Low
+     - Release 1.0 handed over the ``func`` SDC only, while the block has a
+       ``shift`` mode with its own clock and port budgets.
+     - ``make handoff`` writes ``rtu_shift.sdc`` as timed in an SS session of
+       its own, and the hand-off check reads both modes.
+     - Run 22 on the views of release 1.0, and the hand-off of release 1.1
+       (run 28).
+   * - R26
+     - Low
+     - The README gave only release 1.0's figures and runs, and did not say
+       how to build release 1.0 again once later work changes the flow.
+     - The README keeps a section for each release with its commit, runs and
+       views, and the commands that rebuild release 1.0 from its commit.
+     - README, sections Release 1.1 and Release 1.0.
+   * - R27
+     - Medium
+     - On the placement of release 1.1 the SRAM-gate rule left ray-store bank
+       0 clocked 50 ps after the registers' mean at SS, since it counted the
+       arrival at the chosen branch but not the wire from that branch to the
+       gate, and 1,448 hold buffers went in front of SRAM inputs.
+     - Each SRAM gate tries its branch and the three above it, and keeps the
+       one that leaves the least hold to repair at FF over the whole block,
+       with 30 ps of setup left into the macro.
+     - Run 25, trial l, and the tree log of run 26: the SRAM clock pins lie
+       65 ps ahead of the mean to 4 ps after it, and the summed hold
+       shortfall is 14,636 ps in place of 21,991.
+   * - R28
+     - Medium
+     - Hung on a higher branch, the intake's second-entry registers take
+       ``disp_data`` 41 to 45 ps ahead of the mean clock arrival at SS, beyond
+       the 30 ps that sign-off allows registers on port paths.
+     - They are listed as clocked apart for pin timing in the sign-off
+       configuration, with the reason. The head entry stays within 15 ps.
+     - Sign-off's clocks check on release 1.1 (run 27).

@@ -495,11 +495,19 @@ which leaves room under the 60 ps limit at TT. Clock wires are estimated on M5
 and routed on M4 to M7. Each SRAM has its own clock gate. Before the tree the
 SRAM clock pins are taken off their gates, each gate moves to its SRAM's clock
 pin and becomes an ICGx5, and the pins are put back. After the tree each SRAM
-gate takes its clock from the branch whose arrival plus the gate's own delay
-comes nearest to the registers' mean without passing it, so the SRAM clock pins
-lie -25 to +17 ps from the registers' mean. Without that, the SRAMs were
-clocked a gate delay late and every SRAM input wanted about 110 ps of hold
-buffers (RTU runs, runs 03 and 05).
+gate first takes its clock from the branch whose arrival plus the gate's own
+delay comes nearest to the registers' mean without passing it. Without that,
+the SRAMs were clocked a gate delay late and every SRAM input wanted about
+110 ps of hold buffers (RTU runs, runs 03 and 05). That rule does not count the
+wire from the chosen branch to the gate, which left one ray-store bank 50 ps
+late on the placement of release 1.1. So each SRAM gate, and each gate whose
+registers mostly capture input ports, then tries its branch and the three
+above it and keeps the one that leaves the least hold to repair at FF over the
+whole block, as long as its own inputs keep some setup slack at SS (30 ps for
+an SRAM, 100 ps for registers). In release 1.1 the SRAM clock pins lie 65 ps
+ahead of the registers' mean to 4 ps after it, and the intake's second entry
+is clocked 41 to 45 ps ahead of the mean, which the sign-off configuration
+lists as an offset for pin timing (RTU runs, runs 25 and 26).
 
 Hold is repaired at FF to a margin of 8 ps on the routed, extracted layout.
 Sign-off reads hold about 2 ps below the flow's extraction, and the top's flat
@@ -549,16 +557,22 @@ A\ :sub:`cells`:
   sqrt(1.2 A\ :sub:`core`)
 * H = W / 1.2, rounded up to whole rows of 0.270 um
 
+The core sits 2.16 um inside the die on every side (8 rows, 40 sites and 45 M4
+pitches, so that a macro flush with the core edge keeps its M4 pins on tracks),
+and its height is kept to whole blocks of 8 rows. Among the widths near the
+rule the floorplan script takes the one whose utilization and aspect come
+nearest to 45% and 1.2. Until RTL freeze it computes the outline from the
+synthesized cell area, and at RTL freeze the outline is fixed. The width rule
+is explained in Layers and power.
+
 The first estimate of 9,000 um2 of cells gave a die of about 228 x 190 um.
-Synthesis measured 17,629 um2 of cells (RTU runs, run 01), so A\ :sub:`core` =
-62,370 um2. The core sits 2.16 um inside the die on every side (8 rows, 40
-sites and 45 M4 pitches, so that a macro flush with the core edge keeps its M4
-pins on tracks), and its height is kept to whole blocks of 8 rows. This gives
-n = 1,445, a die of 277.472 x 231.120 um (aspect 1.2006) and a core of
-273.132 x 226.800 um, at 45.3% utilization before the scan swap. Until RTL
-freeze the floorplan script computes the outline from the synthesized cell
-area, and at RTL freeze the outline is fixed. The width rule is explained in
-Layers and power.
+Release 1.0 synthesized to 17,629 um2 of cells (RTU runs, run 01), which gave
+n = 1,445 and a die of 277.472 x 231.120 um. The RTL of release 1.1 synthesizes
+to 17,316 um2, so A\ :sub:`core` = 61,675 um2, and the script takes n = 1,444:
+a die of 277.280 x 231.120 um (aspect 1.1997) and a core of 272.916 x
+226.800 um, at 44.8% utilization before the scan swap. The cells went down by
+only 1.8%, because the inverters that release 1.1 saves are the kit's
+smallest cells, so the die lost one width step.
 
 The plan follows the data flow from west to east::
 
@@ -647,7 +661,7 @@ k divisible by 3 belong to the top for the shader core's buses and are reserved
 across the whole die. They get routing blockages before global routing, no
 power strap, and no block shape after routing. With W = 0.032 + 0.192 n, the die
 has 3n + 1 tracks, from k = 0 at the left edge to k = 3n at the right, and n + 1
-of them are reserved (1,446 of 4,336 at n = 1,445).
+of them are reserved (1,445 of 4,333 at n = 1,444).
 
 The width rule keeps the reservation in a mirrored copy. MY maps a track at x to
 W - x, so track k goes to track k' with 0.016 + 0.064 k' = W - 0.016 - 0.064 k,
@@ -710,10 +724,12 @@ flops) (RTU runs, run 01). Three lanes would save a ray-store bank and a lane's
 logic, but they would have to run at about 88% of their conflict ceiling of
 about 2.27 requests per cycle, against 76% for four lanes.
 
-The planned 50,000 cells were far off, and the planned size is corrected here
-to about 97,000 synthesized cells and 118,000 placed cells, which includes the
-scan-enable tree, the clock tree and about 7,800 hold buffers (RTU runs, run 18). The difference
-is storage. Counting only the registers that the units above must hold:
+The planned 50,000 cells were far off. Release 1.1 synthesizes to 91,100 cells
+and places 109,540 (RTU runs, run 26), which includes the scan-enable tree, the
+clock tree, 8,175 hold buffers and about 5,900 repair buffers. Release 1.0 had
+96,640 and 117,581. The limit of 100,000 placed cells is not met, and the
+difference is storage. Counting only the registers that the units above must
+hold:
 
 =============================================================  ===============
 Storage                                                        Flops
@@ -729,21 +745,32 @@ Intake, setup and reciprocal, leaf, hit and result queues      about 2,500
 Total                                                          about 38,000
 =============================================================  ===============
 
-Synthesis keeps 38,802 flops. Each kit flop has only an inverted output, so
-about one inverter comes with every three flops (14,504 in all). After the scan
-swap (0.365 um2 a flop) the flops take about 14,000 um2. ``SCAN_CHAINS`` is 100,
-so each chain holds 388 or 389 flops. The design is neither padded nor cut to
-meet a figure.
+Synthesis keeps 38,802 flops. Each kit flop has only an inverted output. In
+release 1.0 that put an inverter in front of every register that copies
+another one, 14,504 inverters in all. Since release 1.1 the lane's stages 2 to
+10 store true and complement in turn, and the FIFO rings and park entries store
+the complement of their words, so the copies need no inverter and synthesis
+keeps 9,228 (RTU runs, run 25). After the scan swap (0.365 um2 a flop) the flops
+take about 14,000 um2. ``SCAN_CHAINS`` is 100, so each chain holds 388 or 389
+flops. The design is neither padded nor cut to meet a figure.
+
+The lane's return FIFO and park queue have 12 entries each, while a lane holds
+at most 12 rays. One store of 12 contexts per lane, addressed by a ray's credit
+and read through two short queues of indices, would save about 1,600 flops and
+their read logic per lane, about 7,000 cells in all. It changes the lane's
+structure and is not part of release 1.1.
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit fafe673, with coverage above 90% of lines and
-branches and the mutant bars met. The outline was frozen with it: a die of
-277.472 x 231.120 um (n = 1,445 in the width rule) and a core of 273.132 x
-226.800 um, 2.16 um inside the die on every side. From here on an RTL change
-needs a reason from a report, a review finding or a failing test, and is
-recorded in the RTU runs.
+The RTL of release 1.0 was frozen at commit fafe673, with coverage above 90%
+of lines and branches and the mutant bars met, and the outline with it (n =
+1,445). For release 1.1 the RTL changed once, for the stored polarity that the
+area report of run 23 called for (commit 49f2e5e), and was frozen again with
+the outline at commit e1d29cc: a die of 277.280 x 231.120 um (n = 1,444 in the
+width rule) and a core of 272.916 x 226.800 um, 2.16 um inside the die on every
+side. An RTL change needs a reason from a report, a review finding or a failing
+test, and is recorded in the RTU runs.
 
 Verification
 ------------
