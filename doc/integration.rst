@@ -3,25 +3,31 @@ RTU integration notes
 
 The RTU is the kd-tree traversal unit of one shader core. It is a flat ASAP7
 block with ten SRAM macros, one clock and a synchronous reset, hardened once and
-placed 48 times in the GPU. Its outline was frozen with the RTL at 277.472 x
-231.120 um (RTU specification, section RTL freeze). The ports and what they do
-are defined in the RTU interface. These notes are for whoever places and times
-the copies in the shader cores.
+placed 48 times in the GPU. Its outline was frozen again with the RTL of
+release 1.1 at 277.280 x 231.120 um (RTU specification, section RTL freeze).
+Release 1.0 was 277.472 um wide. The ports and what they do are defined in the
+RTU interface. These notes are for whoever places and times the copies in the
+shader cores.
 
-The figures here are those of the layout of run 18 and of its sign-off (RTU
-runs). Figures that a new layout can move stand only in the tables whose
-caption names a run, and in the generated pin list. Everything else here
-follows from the frozen outline and the specification.
+The figures here belong to release 1.1. They come from its final layout
+(run 26), the sign-off of that layout (run 27) and its hand-off views (run 28),
+all in the RTU runs. Figures that a new layout can move stand only in the
+tables whose caption names a release and a run, and in the generated pin list.
+Where a figure of release 1.0 (layout of run 18) is kept for comparison, it is
+labelled so. Everything else here follows from the frozen outline and the
+specification.
 
 Outline and placement
 ---------------------
 
+The outline below is that of release 1.1, read from the routed DEF of run 26.
+
 =====================  ==========================================================
 Item                   Value
 =====================  ==========================================================
-Die                    277.472 x 231.120 um, the width 0.032 + 0.192 n um with
-                       n = 1,445 and the height 856 rows of 0.270 um
-Core                   273.132 x 226.800 um, 2.16 um inside the die on each side
+Die                    277.280 x 231.120 um, the width 0.032 + 0.192 n um with
+                       n = 1,444 and the height 856 rows of 0.270 um
+Core                   272.916 x 226.800 um, 2.16 um inside the die
 Layers                 M1 to M7. Nothing on M8 or M9, which carry the top's power
 Signal pins            723, on M4, on the west and east edges only
 Power pins             VDD and VSS straps on M7 over the core's height
@@ -31,9 +37,9 @@ Orientations           R0 and MY
 A copy is placed in R0 or MY. The check that keeps the block's shapes off the
 reserved M7 tracks runs on the routed layout and on its MY mirror (``make
 layout-check-routed``), so these are the two orientations we stand behind.
-It passed on the layout of run 18 and on its MY mirror in that run's ``make
-signoff``, and the hand-off check of run 18 finds no shape of the abstract on
-or beside a reserved track. MX and R180 would keep the reservation, since they
+It passed on the layout of run 26 and on its MY mirror, and the hand-off check
+of run 28 finds no shape of the abstract on or beside a reserved track, as in
+release 1.0 for runs 18 and 19. MX and R180 would keep the reservation, since they
 move nothing in x, but they turn the block against the phase of the top's M8
 straps that its IR analysis assumes (see Power), and nothing was checked in
 them. A rotation by 90 degrees would turn the block's M7 horizontal.
@@ -46,10 +52,12 @@ x = 0.192 m puts its track k on the top's track 3m + k. MY maps track k to
 x puts it on track 3m + 3n - k. Either way a block track is reserved where the top's
 track at the same x is a bus track.
 
-Because the die is 0.032 um wider than 1,445 steps of 0.192 um, two copies side
-by side can't abut. The left edge of the next copy is at least 1,446 x 0.192 =
-277.632 um further on, which leaves a gap of 0.160 um with two of the top's free
-M7 tracks in it.
+Because the die is 0.032 um wider than 1,444 steps of 0.192 um, two copies side
+by side can't abut. The left edge of the next copy is at least 1,445 x 0.192 =
+277.440 um further on, which leaves a gap of 0.160 um with two of the top's free
+M7 tracks in it. A floorplan drawn for release 1.0 had its copies 1,446 steps
+apart (277.632 um). That pitch still fits, with a gap of 0.352 um, and keeps
+every copy on the bus grid.
 
 In y, a copy is placed so that one of the top's VDD M8 straps runs 3.0 um above
 its bottom edge (see Power). Its signal pins lie on the block's M4 tracks at
@@ -71,22 +79,31 @@ pins of a chain sit side by side, the chains in index order from bottom to top.
 
 In a copy placed MY the west pins face east and the east pins face west, at the
 same y. Section Pin list gives each pin's edge and position and the span of each
-port.
+port. Release 1.1 has the same pins on the same edges as release 1.0, and
+``clk`` and ``rst_n`` are where they were, but most other ports moved along
+their edge.
 
 M7 reservation
 --------------
 
 The block's M7 tracks lie at x = 0.016 + 0.064 k um from its left edge. Those
 with k divisible by 3 are reserved over the whole height of the die and carry no
-block shape after routing. On this outline that gives:
+block shape after routing. On the outline of release 1.1 (n = 1,444) that
+gives:
 
 =============================  ===================================================
-Tracks over the die            3n + 1 = 4,336, from k = 0 to k = 4,335
-Reserved tracks                n + 1 = 1,446, one every 0.192 um
+Tracks over the die            3n + 1 = 4,333, from k = 0 to k = 4,332
+Reserved tracks                n + 1 = 1,445, one every 0.192 um
 First reserved track           x = 0.016 um, its wire touching the left edge
-Last reserved track            x = 277.456 um, its wire touching the right edge
-Free tracks, the block's       2,890
+Last reserved track            x = 277.264 um, its wire touching the right edge
+Free tracks, the block's       2,888
 =============================  ===================================================
+
+These counts were read from the release, not only derived. The routed DEF of
+run 26 has 4,333 M7 tracks and a blockage on each of the 1,445 reserved ones.
+The abstract of run 28 leaves those 1,445 tracks open and covers the other
+2,888 with its 1,852 M7 obstructions and the 204 supply straps. Release 1.0
+(n = 1,445) had 1,446 reserved tracks of 4,336.
 
 The top may route on the reserved tracks with minimum-width wires (0.032 um), of
 any length and switching freely, together with its vias up to M8. The
@@ -143,9 +160,12 @@ section Layers and power). The drop in the top's M8 and M9 grid, from its
 supply to the feed points, comes on top of it. The top must therefore keep its
 grid's drop within the chip's limit less 3%. The layout measures far below its
 share, but a redone layout only has to stay under 3%, so the top should budget
-against that and not against the figure below.
+against that and not against the figure below. The table still gives the
+figures of release 1.0 (layout of run 18), since the power and IR checks of
+release 1.1 had not finished when these notes were written. The feed points
+depend only on the straps and the height, which release 1.1 keeps.
 
-.. list-table:: Power and IR drop, sign-off of run 18
+.. list-table:: Power and IR drop, release 1.0, sign-off of run 18
    :header-rows: 1
    :widths: 50 50
 
@@ -176,7 +196,12 @@ The block has one clock, ``clk``, which enters on M4 in the middle of the west
 edge, beside ``rst_n``. There are no generated or asynchronous clocks. The tree
 inside drives the 38,802 flops and the ten SRAM clock pins through 510 logic
 clock gates and ten SRAM gates, from a BUFx16f root (RTU specification,
-section Clocking and reset).
+section Clocking and reset). Since release 1.1 each SRAM gate, and each gate
+whose registers mostly capture input ports, hangs on the branch that leaves the
+least hold to repair at FF. The SRAMs are therefore clocked ahead of the flops'
+mean, and the registers of the intake's second entry, which take
+``disp_data`` and ``disp_header``, about 40 ps ahead of it at SS. Sign-off
+lists them as clocked apart for pin timing.
 
 The port budgets count from the mean clock arrival at the block's flops, so that
 mean is what the top balances against. Its tree must reach the ``clk`` pin of
@@ -188,7 +213,7 @@ top tree that scales otherwise sees the difference as skew against the copy.
 That skew comes out of the room at the ports (see Port timing) and out of their
 hold slack at FF (see Hold margin).
 
-.. list-table:: Clock insertion at ``clk``, layout of run 18 (ps)
+.. list-table:: Clock insertion at ``clk``, release 1.1, layout of run 26 (ps)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -198,31 +223,31 @@ hold slack at FF (see Hold margin).
      - TT
      - FF
    * - Flops, min / mean / max
-     - 286.0 / 297.7 / 315.8
-     - 291.5 / 308.8 / 338.2
-     - 215.6 / 224.9 / 239.4
-     - 175.4 / 184.1 / 198.5
+     - 291.6 / 332.0 / 365.2
+     - 301.9 / 341.2 / 389.3
+     - 215.0 / 249.1 / 277.0
+     - 171.2 / 202.4 / 228.3
    * - Skew over the flops
-     - 29.8
-     - 46.6
-     - 23.8
-     - 23.1
+     - 73.6
+     - 87.4
+     - 62.0
+     - 57.2
    * - SRAM clock pins, from the flops' mean
-     - -18.0 to +6.6
-     - -24.8 to +4.5
-     - -14.4 to +3.4
-     - -12.7 to +1.5
-   * - Port flops, from the flops' mean
-     - -9.5 to +15.6
-     - -13.6 to +14.7
-     - -7.8 to +14.0
-     - -6.9 to +13.1
-   * - Liberty clock-tree path, min to max
+     - -61.3 to -0.8
+     - -67.6 to -3.4
+     - -45.3 to -0.8
+     - -36.2 to -1.4
+   * - Port flops (987), from the flops' mean
+     - -40.4 to +18.4
+     - -39.4 to +22.9
+     - -34.1 to +18.4
+     - -31.2 to +18.2
+   * - Liberty clock-tree path, min to max, run 28
      -
-     - 275.6 to 345.4
+     - 269.0 to 396.5
      -
-     - 167.0 to 202.9
-   * - Mean at sign-off, BUFx4 before ``clk``, run 18
+     - 163.6 to 232.7
+   * - Mean at sign-off, BUFx4 before ``clk``, release 1.0, run 18
      - 323.3
      -
      - 241.4
@@ -236,8 +261,17 @@ SS Liberty, with the coupling counted twice on the clock nets too, so its skew
 overstates the real one. The Liberty row is read off the hand-off Liberty files
 at their first transition index (0 ps), and it is derated. Sign-off puts a BUFx4
 in front of each input, ``clk`` included, and its means show how much a slower
-edge at ``clk`` adds. Against the flops' means in the first row, that is
-25.6 ps at SS, 16.5 ps at TT and 11.4 ps at FF.
+edge at ``clk`` adds. That row is still the one of release 1.0, because the
+sign-off of release 1.1 had not reported its clock arrivals when these notes
+were written. Against the flops' means of release 1.0 (297.7 ps at SS,
+224.9 ps at TT and 184.1 ps at FF) the BUFx4 added 25.6 ps, 16.5 ps and
+11.4 ps.
+
+The skew over the flops is more than twice that of release 1.0, whose layout
+of run 18 read 29.8 ps at SS with the tracks empty, 23.8 ps at TT and 23.1 ps at
+FF, with a mean of 297.7 ps at SS. Most of the growth is at the early end, where
+the registers on the moved gates sit. The port figures below are timed on this
+tree, and the top balances against the mean as before.
 
 Reset
 -----
@@ -290,13 +324,13 @@ arcs already include the block's derates (5%, and 10% on the SRAMs), while the
 clock-to-output arcs are nominal and take the top's derate. A clock-to-output
 table keeps only a few load points, and behind a long output wire the delay
 bends between them, so each table is moved to the safe side of the flat
-block's arrivals at port loads from 0 to 45 fF (by at most 2.2 ps at SS and
-1.4 ps at FF on the layout of run 18). The table gives, for
+block's arrivals at port loads from 0 to 45 fF (by at most 1.7 ps at SS and
+1.5 ps at FF in the views of run 28). The table gives, for
 each group of ports, how much room is left beyond the budget, timed with the
 hand-off SDC. The SS column with the reserved tracks filled is the
 case that the SS Liberty holds.
 
-.. list-table:: Port timing, ``make integration-figures`` on the layout of run 18 (ps)
+.. list-table:: Port timing, ``make integration-figures``, release 1.1, layout of run 26 (ps)
    :header-rows: 1
    :widths: 14 8 22 12 22 22
 
@@ -308,37 +342,41 @@ case that the SS Liberty holds.
      - Latest arc at SS, tracks filled, derated
    * - West inputs
      - 450
-     - +26.4 (``res_ready``)
-     - +32.1
-     - +15.0 (``disp_valid``)
-     - setup 160.1
+     - +40.3 (``res_ready``)
+     - +53.4
+     - +11.1 (``disp_data[114]``)
+     - setup 119.8
    * - West outputs
      - 450
-     - +54.4 (``scan_out[89]``)
-     - +124.4
-     - +27.6 (``res_data[48]``)
-     - 760.2 after the edge
+     - +92.5 (``scan_out[91]``)
+     - +126.9
+     - +30.7 (``res_data[47]``)
+     - 747.2 after the edge
    * - East inputs
      - 350
-     - +103.7 (``hit_data[29]``)
-     - +146.2
-     - +20.2 (``leaf_ready``)
-     - setup 182.8
+     - +117.0 (``leaf_ready``)
+     - +127.9
+     - +26.3 (``hit_valid``)
+     - setup 143.0
    * - East outputs
      - 350
-     - +165.7 (``leaf_data[74]``)
-     - +174.0
-     - +17.2 (``leaf_data[52]``)
-     - 748.9 after the edge
+     - +245.4 (``leaf_data[77]``)
+     - +263.9
+     - +20.6 (``leaf_data[16]``)
+     - 694.3 after the edge
 
 Outputs are loaded as in the budgets, 10 fF on the west edge and 4 fF on the
 east edge. ``leaf_data[127:111]`` and ``res_data[63:62]`` are tied to 0 by the
 interface and have no arc, and ``scan_en`` has none either, because ``func``
 holds it at 0.
 
-On the layout of run 18 the west inputs have the least room. Their worst path
-runs from ``res_ready`` to the enable of the intake's ready clock gate, and it
-is also the worst setup path of the whole block at SS (see Hold margin).
+On the layout of run 26 the west inputs still have the least room, and their
+worst setup path still runs from ``res_ready`` to the enable of the intake's
+ready clock gate. Unlike in release 1.0 it is no longer the worst setup path
+of the block, which now lies inside (see Hold margin). With the tracks filled,
+every group has more setup room at SS than on the layout of run 18 (release
+1.0), whose west inputs read +26.4 ps. Hold at FF has less room at the west
+inputs, +11.1 ps against +15.0 ps, and more at the other groups.
 
 The table times the block flat with the hand-off SDC, whose budgets count from
 a flop inside the block, so an output's figure takes credit for the clock path
@@ -346,12 +384,14 @@ that its flop shares with that one. A top shares only ``clk`` with the block
 and gets no such credit. ``make handoff-model-check`` times every port once
 flat without that credit and once through the Liberty model and abstract in a
 top that holds one copy, with the block's derate of 5% put on the model's
-clock-to-output arcs as the top's (RTU runs, runs 21 and 24). The inputs agree
-within 0.3 ps. No output reads higher through the model than flat, and the
-lowest reads 1.9 ps below it at SS and 1.3 ps at FF. Through the
+clock-to-output arcs as the top's (RTU runs, runs 21 and 24). On the views of
+release 1.1 (run 28) it gave MODEL PASS at SS and FF. The inputs agree within
+0.6 ps, except the hold of ``disp_valid``, which reads 3.5 ps lower through the
+model at SS and 1.9 ps at FF. No output reads higher through the model than
+flat, and the lowest reads 2.0 ps below it at SS and 1.2 ps at FF. Through the
 model, the top reads the outputs lower than the table:
 
-.. list-table:: Output ports through the hand-off model, run 24 (ps)
+.. list-table:: Output ports through the hand-off model, release 1.1, views of run 28 (ps)
    :header-rows: 1
    :widths: 22 22 28 28
 
@@ -361,20 +401,20 @@ model, the top reads the outputs lower than the table:
      - Through the model
    * - West outputs
      - setup at SS, tracks filled
-     - +54.4
-     - +44.9 (``scan_out[89]``)
+     - +92.5
+     - +84.2 (``scan_out[91]``)
    * - West outputs
      - hold at FF
-     - +27.6
-     - +18.3 (``res_data[48]``)
+     - +30.7
+     - +20.0 (``res_data[47]``)
    * - East outputs
      - setup at SS, tracks filled
-     - +165.7
-     - +156.0 (``leaf_data[74]``)
+     - +245.4
+     - +236.8 (``leaf_data[77]``)
    * - East outputs
      - hold at FF
-     - +17.2
-     - +11.3 (``leaf_data[52]``)
+     - +20.6
+     - +15.3 (``leaf_data[16]``)
 
 The figures through the model are the ones that a top sees, with or without
 the model, and the ones to budget against.
@@ -384,50 +424,70 @@ Hold margin
 
 Hold is repaired at FF to a margin of 8 ps on the routed, extracted block.
 Sign-off can read hold below the flow's extraction, by 1.7 ps on the layout of
-run 07 (run 08) and by 0.5 ps on the layout of run 18, and flat timing at
+run 07 (run 08), by 0.5 ps on the layout of run 18 and by 0.1 ps on the layout
+of run 26, and flat timing at
 the top can read a block's inside a few ps worse again, through the top's
 extraction, derates and common-path credit, so the block keeps that much in
 hand.
 
-.. list-table:: Slack inside the block, layout and sign-off of run 18 (ps)
+.. list-table:: Slack inside the block, release 1.1, layout of run 26 and its sign-off (ps)
    :header-rows: 1
-   :widths: 50 16 34
+   :widths: 42 12 12 34
 
    * - Case
      - Slack
+     - Release 1.0
      - Source
    * - Hold at FF, flow's extraction, tracks empty
+     - +9.1
      - +11.2
-     - ``make integration-figures``, ``make handoff``
+     - ``make integration-figures``, ``make handoff`` (run 28)
    * - Hold at FF, flow's extraction, tracks filled
+     - +9.0
      - +11.0
-     - ``make reserved-timing``, run 18
+     - ``make reserved-timing`` on the layout of run 26
    * - Hold at FF, sign-off
+     - +9.0
      - +10.7
-     - sign-off of run 18
+     - sign-off, run 27
    * - Hold at TT and SS, sign-off
+     - +16.0, +19.0
      - +17.0, +28.1
-     - sign-off of run 18
+     - sign-off, run 27
    * - Setup at SS, tracks empty, flow
+     - +27.6
      - +32.1
-     - ``make integration-figures``, ``make handoff``
+     - ``make integration-figures``, ``make handoff`` (run 28)
    * - Setup at SS, tracks empty, sign-off
+     - +38.2
      - +27.3
-     - sign-off of run 18
+     - sign-off, run 27
    * - Setup at SS, tracks filled, coupling twice
+     - +10.8
      - +26.4
-     - ``make integration-figures``, ``make handoff``
+     - ``make integration-figures``, ``make handoff`` (run 28)
    * - Minimum period in the SS Liberty
+     - 989.2
      - 970.3
-     - ``make handoff``
+     - ``make handoff`` (run 28)
 
-The rows from ``make integration-figures`` and ``make handoff`` are timed with
-the hand-off SDC, which has no driving cell. Sign-off and ``make
-reserved-timing`` time the source SDC, with a BUFx4 before each input. In all
-of them the worst setup path at SS is the one from ``res_ready`` in the port
-table. With the BUFx4 in front, ``make reserved-timing`` in the ``make
-signoff`` of run 18 reads 23.7 ps on it with the tracks empty and 20.4 ps with
-them filled and the coupling counted twice.
+The release 1.0 column is the layout of run 18 and its sign-off, kept for
+comparison. The rows from ``make integration-figures`` and ``make handoff`` are
+timed with the hand-off SDC, which has no driving cell. Sign-off and ``make
+reserved-timing`` time the source SDC, with a BUFx4 before each input.
+
+In release 1.1 the worst setup path at SS lies inside the block. On the
+block's own extraction it runs inside lane 2, from ``pop_8[4]`` to ``c_9``, at
++27.6 ps. With the reserved tracks filled and their coupling counted twice it
+runs from the read-valid register of lane 2's return FIFO to the address of
+ray-store bank 1, at +10.8 ps. Its nets cross the block with 171 of their
+358 um on M7, beside the reserved tracks, and on the block's own extraction the
+same endpoint has +152.6 ps. With the BUFx4 in front, the port path from
+``res_ready`` follows at +42.0 ps on the block's extraction and +28.8 ps with
+the tracks filled (``make margin-report``). ``make reserved-timing`` on the
+layout of run 26 reads +27.6 ps with the tracks empty, +26.3 ps with them
+filled and +10.8 ps with the coupling counted twice. In release 1.0 the last
+case read +20.4 ps, on the ``res_ready`` path.
 
 In a flat run the top reads the block's netlist and SPEF and times the inside
 at FF, where it must see hold of at least 0. It has the margin above only if it
@@ -460,9 +520,9 @@ order of each chain, with the inversion at each flop's scan input, into
 there. In shift, ``scan_en`` is 1, ``clk`` runs at 100 MHz and each clock gate
 inside is open. The block's shift constraints give each port, ``scan_en`` and
 the scan pins included, 4 ns of the 10 ns cycle from the mean clock arrival,
-with a minimum of 0 and 10 fF on each output. The sign-off of run 18 met them
-at every corner, with at least 5.48 ns of setup slack and 10.7 ps of hold
-slack.
+with a minimum of 0 and 10 fF on each output. The sign-off of release 1.1
+(run 27) met them at every corner, with at least 5.48 ns of setup slack and
+9.0 ps of hold slack, against 5.48 ns and 10.7 ps in release 1.0.
 Inside, ``scan_en`` drives a tree of BUFx4 cells with at most 40 loads each.
 The hand-off SDC of the ``shift`` mode, ``rtu_shift.sdc``, holds these numbers
 as timed (see Hand-off views).
@@ -510,28 +570,6 @@ its wires there and adds their coupling itself. The FF Liberty comes from
 the block's extraction, because filling the tracks leaves hold at FF where it
 was (see Hold margin).
 
-``make handoff RUN=N`` ends by writing ``build/handoff/manifest.txt``. It holds
-the commit that the views were built from, with a note if the working tree had
-local changes, the run, and the sha256 of each of the nine views.
-
-Release 1.0 is commit 1d8641d, whose ``make signoff`` in run 18 gave SIGNOFF
-PASS and whose release sign-off, with nothing allowed open, passed too (RTU
-runs, run 20). The views described here were built by ``make handoff RUN=18`` on the
-layout of that run, first at commit 02f38b1 and then again at commit 1d8641d,
-which changes only ``runs/signoff.csv``, the sign-off figures on record. The
-second call rewrote no view, passed the check again and wrote the manifest,
-which names commit 1d8641d without local changes. The hand-off check passed
-all 33 of its checks on the views, and ``make handoff-check-bad`` showed that
-it refuses each of its six broken views (RTU runs, run 19).
-
-Release 1.0 has no ``shift`` SDC. Commit f2f9079 adds it to ``make handoff``,
-which built the views again from the same layout at commit e9a17b5 in run 22:
-the eight views
-above came out byte for byte as in release 1.0, ``rtu_shift.sdc`` is new, the
-check passed all 37 of its checks, the four new ones on the two SDC files, and
-``make handoff-check-bad`` refused a seventh broken view, the ``func`` SDC
-handed in as the ``shift`` one (RTU runs, run 22).
-
 The SDC files are the ``func`` and ``shift`` modes as an SS session timed each,
 the ``shift`` one in a session of its own. Their port delays count from the
 clock pin of one flop at the tree's mean arrival, named in the file with
@@ -541,17 +579,53 @@ the loads of the budgets and no driving cell, because the top brings its own.
 ``rtu_shift.sdc`` holds it at 1 with a 10,000 ps clock; the hand-off check
 reads both values. There is no typical Liberty.
 
+``make handoff RUN=N`` ends by writing ``build/handoff/manifest.txt``. It holds
+the commit that the views were built from, with a note if the working tree had
+local changes, the run, and the sha256 of each of the nine views.
+
+The views of release 1.1 were built by ``make handoff RUN=28`` on the layout of
+run 26 at commit eeb5daf, and the manifest names that commit and run 28 with no
+note of local changes. They hold both SDC modes. The hand-off check passed all
+37 of its checks, among them the four on the ``func`` and ``shift`` SDC files.
+Each Liberty's clock-to-output tables are moved to the safe side of the flat
+block's arrivals, as since run 24, and ``make handoff-model-check`` gave MODEL
+PASS at SS and FF on these views (section Port timing). ``make
+handoff-check-bad`` was not run again on release 1.1.
+
+Release 1.0 is commit 1d8641d, whose ``make signoff`` in run 18 gave SIGNOFF
+PASS and whose release sign-off, with nothing allowed open, passed too (RTU
+runs, run 20). Its views were built by ``make handoff RUN=18`` on the layout of
+that run, first at commit 02f38b1 and then again at commit 1d8641d, which
+changes only ``runs/signoff.csv``, the sign-off figures on record. The second
+call rewrote no view, passed the check again and wrote the manifest, which
+names commit 1d8641d without local changes. The hand-off check passed all 33
+of its checks on the views, and ``make handoff-check-bad`` showed that it
+refuses each of its six broken views (RTU runs, run 19). Release 1.0 has no
+``shift`` SDC. Commit f2f9079 added it to ``make handoff``, which built the
+views again from the same layout at commit e9a17b5 in run 22. The eight views
+above came out byte for byte as in release 1.0, ``rtu_shift.sdc`` was new, the
+check passed all 37 of its checks, the four new ones on the two SDC files, and
+``make handoff-check-bad`` refused a seventh broken view, the ``func`` SDC
+handed in as the ``shift`` one (RTU runs, run 22).
+
 Open items
 ----------
 
-Sign-off's pending list holds one of the project's targets, ``layout_cells``,
-which the block is handed over with rather than closed. It changes no view and
-no figure above. The list of run 13 also held the global route reserve, because
-global routing of run 11 ended with 64 gcell edges one track over the reserved
-capacity. Global routing of run 18 ends with no gcell edge over its reserved
-capacity, so that item is closed.
+The sign-off of release 1.1 (run 27) had not finished when these notes were
+written, so its pending list is not given here. In release 1.0 the list held
+one of the project's targets, ``layout_cells``, which the block is handed over
+with rather than closed. The table below gives the items that the layout of
+run 26 leaves open.
 
-.. list-table:: Sign-off's pending list, layout of run 18
+Global routing of run 26 ends with 71 gcell edges over the reserved capacity,
+65 of them horizontal, most beside node banks 1 and 3 and west of the cluster
+(see the congestion map in the RTU specification, section Floorplan). The
+router's log reports free tracks on every edge over its adjusted capacity, and
+detailed routing ends with no violation. In release 1.0 global routing of run
+18 ended with none, after run 11 had ended with 64. The reserve is a margin of
+the block's own routing and changes no view, no pin and no figure above.
+
+.. list-table:: Open items, release 1.1, layout of run 26
    :header-rows: 1
    :widths: 18 42 40
 
@@ -559,23 +633,33 @@ capacity, so that item is closed.
      - What it is
      - For integration
    * - Placed size
-     - 117,581 placed cells on the layout of run 18 (38,802 scan flops, 5,548
-       clock buffers and 7,820 hold buffers) against the requirement's about
-       50,000. The synthesized netlist passes the size check (96,630 of at
-       most 150,000), and the RTU specification, section Size, corrects the
-       planned size.
+     - 109,540 placed cells on the layout of run 26 (38,802 scan flops, 4,181
+       clock-tree buffers and 8,175 hold buffers) against the specification's
+       limit of 100,000. Release 1.0 placed 117,581. The synthesized netlist
+       has 91,100 cells, and the RTU specification, section Size, gives the
+       storage that the rest is made of.
      - Nothing changes in the outline, the pins or the views. The cells are in
        the power, IR and timing figures above, so the top budgets them as
        given.
+   * - Global route reserve
+     - 71 gcell edges over the reserved capacity after global routing of run
+       26, none after detailed routing.
+     - None. The block's M7 reservation and abstract are checked on the
+       routed layout, not on global routing.
 
 Not run
 -------
 
 These were not run, and the figures above don't cover them:
 
+* Power and IR drop of release 1.1. Section Power gives the figures of
+  release 1.0, because the power and IR checks of run 27 had not finished
+  when these notes were written.
+* ``make handoff-check-bad`` on the views of release 1.1. The check's refusals
+  were shown on broken copies of the release 1.0 views (runs 19 and 22).
 * Flat timing of a shader core with copies of the block inside. Only one copy
-  was timed, flat and through its model, with ideal wires at its ports (run
-  21).
+  was timed, flat and through its model, with ideal wires at its ports (runs
+  21 and 28).
 * Timing with the top's real bus wires. Only the model of a minimum-width wire
   on each reserved track was timed.
 * Scan capture, at speed or slow. The scan simulation of the final netlist
@@ -595,15 +679,23 @@ shows that it refuses a layout without pins, with a pin off its edge, or at odds
 with the abstract. ``make integration-figures`` times the final layout once for
 each corner, SS twice, and writes the clock, port and hold figures into
 ``build/integration/``. Power and IR drop come from sign-off. After a new
-layout, the tables whose caption names a run are the ones to bring up to date.
+layout, the tables whose caption names a release and a run are the ones to
+bring up to date. For release 1.1, ``make doc-pins``, ``make doc-pins-bad``,
+``make integration-figures`` and ``make margin-report`` were run on the layout
+of run 26 and the views of run 28, and ``make doc-floorplan-pictures`` and
+``make doc-picture`` drew the pictures of the specification and the README
+from that layout.
 
 Pin list
 --------
 
-The list is written by ``make doc-pins`` from the routed DEF of run 18, the one
-that its hand-off views were checked against, and it agrees with their
-abstract. Each edge carries the same pins as on the layout of run 11, but many
-pins sit at other positions along their edge, so routes planned on the earlier
-list need to be checked again.
+The list belongs to release 1.1. It is written by ``make doc-pins`` from the
+routed DEF of run 26, the one that the hand-off views of run 28 were checked
+against, and it agrees with their abstract. Each edge carries the same pins as
+in release 1.0 (layout of run 18), and ``clk`` and ``rst_n`` kept their
+positions, but most other pins sit elsewhere along their edge. The dispatcher
+and result ports now span 78.7 to 157.7 um, where they spanned 90.9 to
+156.5 um, so routes
+planned on the list of release 1.0 need to be checked again.
 
 .. include:: pins.rst

@@ -875,12 +875,16 @@ Known weaknesses
 * The hand-off Liberty's setup and hold arcs carry the block's derates, but its
   clock-to-output arcs are nominal, so the top must derate the outputs itself
   (RTU integration notes, section Port timing).
-* The hand-off model agrees with the flat block within 1 ps at FF, but at SS it
-  reads two outputs' setup up to 2.06 ps higher than flat, 0.06 ps beyond the
-  bound of its check, on long output wires (RTU runs, run 21).
+* The hand-off model's clock-to-output tables are moved to flat arrivals probed
+  at nine port loads from 0 to 45 fF (RTU runs, run 24). A top that loads an
+  output beyond 45 fF reads the model's own extrapolation.
 * The output figures of sign-off and of the port table count from a flop inside
   the block and take 5 to 28 ps of credit for the clock path that a port's flop
   shares with it, which a top doesn't get (RTU runs, run 21).
-* The SRAM inputs, the scan links and the lanes' flight stages still take most
-  of the 7,820 hold buffers. An earlier SRAM clock removed 760 of them but cost
-  the global-route reserve (RTU runs, runs 17 and 19).
+* Register-to-register paths take 6,719 of the 8,175 hold buffers of release
+  1.1, most of them on the lanes' flight stages, whose eight clock gates per
+  lane share only the tree above them. Gate copies at the registers halved the
+  clock buffers and took 2,800 hold buffers out, but added as many gates, and
+  were not kept (RTU runs, run 25).
+* The placed size, 109,540 cells, is over the limit of 100,000 (RTU runs,
+  run 25).
