@@ -630,24 +630,25 @@ result 66, scan 201, ``clk`` and ``rst_n`` in the middle), and the east edge
 180, all on M4. Each chain's ``scan_in`` and ``scan_out`` sit as a pair,
 spread from bottom to top in index order.
 
-The two pictures below show the layout of run 18 and were drawn by ``make
-floorplan-pictures`` (RTU runs, run 19). The first gives the placement with the
-ten macros labelled by role, the pins coloured by group and the cell density.
-The second is the congestion map of global route, in which no gcell edge is
-over the reserved capacity.
+The two pictures below show the layout of release 1.1 (RTU runs, run 26) and
+were drawn by ``make floorplan-pictures``. The first gives the placement with
+the ten macros labelled by role, the pins coloured by group and the cell
+density. The second is the congestion map of global route. It has 71 gcell
+edges over the reserved capacity, at the east edges of node banks 1 and 3 and
+west of the bank cluster, each with free tracks, where release 1.0 had none.
 
 .. figure:: images/rtu_floorplan_final.png
    :width: 100%
 
-   Placement of run 18, drawn in run 19. The macros are labelled by role, the
+   Placement of run 26. The macros are labelled by role, the
    ticks outside the die are the pins, and cells are coloured by the
    standard-cell area in each 2.16 um bin.
 
 .. figure:: images/rtu_congestion.png
    :width: 100%
 
-   Global-route congestion of run 18 after its repair, drawn in run 19, as
-   usage over capacity for each direction. No gcell edge is over the reserved
+   Global-route congestion of run 26 after its repair, as usage over capacity
+   for each direction. The circles mark the 71 gcell edges over the reserved
    capacity.
 
 Layers and power
@@ -840,7 +841,8 @@ review lists the run that covers each of its findings.
 ``make signoff`` builds the layout, runs these checks and then the sign-off
 command, whose figures are compared with ``runs/signoff.csv``. From a fresh
 clone of the release commit with an empty build folder it gave SIGNOFF PASS
-(RTU runs, run 18).
+for release 1.0 (RTU runs, run 18) and @V27PLAN@ for release 1.1 with the
+release bars (RTU runs, run 27).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -868,8 +870,8 @@ Known weaknesses
 * The scan simulation shifts with zero delays and does not test capture.
 * The placed-netlist proof reads the kit's scan flops through a restated copy of
   their Liberty, checked by truth table against the kit's.
-* Hold at FF has 10.7 ps of margin at sign-off (run 18), but the flat timing of
-  the top was not run.
+* Hold at FF has 9.0 ps of margin at sign-off in release 1.1 (run 26), but the
+  flat timing of the top with several copies was not run.
 * Power and IR drop rest on the SRAMs' typical-only views and the 1.2 mW per
   macro, and are estimates.
 * The hand-off Liberty's setup and hold arcs carry the block's derates, but its

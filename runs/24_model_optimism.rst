@@ -143,5 +143,5 @@ The probes are taken with a sharp edge at ``clk``, and the same shift is put
 on every row of a table, so the rule assumes that the bend does not depend on
 the clock's slew. Loads above 45 fF were not probed. The comparison with common-path credit
 (``MODEL_CRPR=1``) was not run again. The hand-off views of
-release 1.0 were not changed, and this record is a draft until ``make
-handoff`` has been run with a run number on the release layout.
+release 1.0 were not changed. The views of release 1.1 are written with this
+rule and pass the model check (RTU runs, run 28).
