@@ -160,28 +160,25 @@ section Layers and power). The drop in the top's M8 and M9 grid, from its
 supply to the feed points, comes on top of it. The top must therefore keep its
 grid's drop within the chip's limit less 3%. The layout measures far below its
 share, but a redone layout only has to stay under 3%, so the top should budget
-against that and not against the figure below. The table still gives the
-figures of release 1.0 (layout of run 18), since the power and IR checks of
-release 1.1 had not finished when these notes were written. The feed points
-depend only on the straps and the height, which release 1.1 keeps.
+against that and not against the figure below.
 
-.. list-table:: Power and IR drop, release 1.0, sign-off of run 18
+.. list-table:: Power and IR drop, release 1.1, sign-off of run 27
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Power on the workload (TT, ``func``, 1.0 GHz)
-     - 70.1 mW, of which 28.7 mW in the ten SRAMs, 11.6 mW in the clock
-       network and 1.5 mW leakage
+     - 69.6 mW, of which 28.7 mW in the ten SRAMs, 11.4 mW in the clock
+       network and 1.5 mW leakage (release 1.0: 70.1 mW)
    * - 48 copies on the workload
-     - 3.37 W
+     - 3.34 W
    * - Current per rail at 0.70 V
-     - 100 mA, about 0.052 mA for each of the 1,938 feed points
+     - 99 mA, about 0.051 mA for each of the 1,938 feed points
    * - Static IR drop, VDD
-     - 0.26% (1.81 mV)
+     - 0.31% (2.18 mV), release 1.0: 0.26% (1.81 mV)
    * - Static IR drop, VSS
-     - 0.28% (1.94 mV)
+     - 0.28% (1.95 mV), release 1.0: 0.28% (1.94 mV)
 
 The workload is the testbench's ``workload`` run (RTU specification, section
 Verification), with activity from a simulation without cell delays, so glitch
@@ -247,11 +244,11 @@ hold slack at FF (see Hold margin).
      - 269.0 to 396.5
      -
      - 163.6 to 232.7
-   * - Mean at sign-off, BUFx4 before ``clk``, release 1.0, run 18
-     - 323.3
+   * - Mean at sign-off, BUFx4 before ``clk``, run 27
+     - 337.5
      -
-     - 241.4
-     - 195.5
+     - 253.1
+     - 205.6
 
 The first four rows come from ``make integration-figures``, at a sharp edge on
 ``clk`` as in the hand-off SDC. An arrival is taken midway between the early and
@@ -261,11 +258,10 @@ SS Liberty, with the coupling counted twice on the clock nets too, so its skew
 overstates the real one. The Liberty row is read off the hand-off Liberty files
 at their first transition index (0 ps), and it is derated. Sign-off puts a BUFx4
 in front of each input, ``clk`` included, and its means show how much a slower
-edge at ``clk`` adds. That row is still the one of release 1.0, because the
-sign-off of release 1.1 had not reported its clock arrivals when these notes
-were written. Against the flops' means of release 1.0 (297.7 ps at SS,
-224.9 ps at TT and 184.1 ps at FF) the BUFx4 added 25.6 ps, 16.5 ps and
-11.4 ps.
+edge at ``clk`` adds: 5.5 ps at SS, 4.0 ps at TT and 3.2 ps at FF over the
+flops' means of the first row. Sign-off reads a clock skew of 72.2 ps and a
+port skew of 18.5 ps, with the intake's second entry taken as its listed
+offset, and a clock-pin slew of 29.6 ps at TT (run 27).
 
 The skew over the flops is more than twice that of release 1.0, whose layout
 of run 18 read 29.8 ps at SS with the tracks empty, 23.8 ps at TT and 23.1 ps at
@@ -583,14 +579,16 @@ reads both values. There is no typical Liberty.
 the commit that the views were built from, with a note if the working tree had
 local changes, the run, and the sha256 of each of the nine views.
 
-The views of release 1.1 were built by ``make handoff RUN=28`` on the layout of
-run 26 at commit eeb5daf, and the manifest names that commit and run 28 with no
-note of local changes. They hold both SDC modes. The hand-off check passed all
-37 of its checks, among them the four on the ``func`` and ``shift`` SDC files.
-Each Liberty's clock-to-output tables are moved to the safe side of the flat
-block's arrivals, as since run 24, and ``make handoff-model-check`` gave MODEL
-PASS at SS and FF on these views (section Port timing). ``make
-handoff-check-bad`` was not run again on release 1.1.
+Release 1.1 is commit e5358f5. Its views were built by ``make handoff RUN=28``
+in the fresh clone of that commit whose ``make signoff`` gave SIGNOFF PASS with
+the release bars (RTU runs, runs 27 and 28), and the manifest names e5358f5
+and run 28 with no note of local changes. They hold both SDC modes. The
+hand-off check passed all 37 of its checks, among them the four on the
+``func`` and ``shift`` SDC files, and ``make handoff-check-bad`` refused each
+of its seven broken views. Each Liberty's clock-to-output tables are moved to
+the safe side of the flat block's arrivals, as since run 24, and ``make
+handoff-model-check`` gave MODEL PASS at SS and FF on these views, with no port
+more than 0.01 ps above flat timing (section Port timing).
 
 Release 1.0 is commit 1d8641d, whose ``make signoff`` in run 18 gave SIGNOFF
 PASS and whose release sign-off, with nothing allowed open, passed too (RTU
@@ -611,11 +609,10 @@ handed in as the ``shift`` one (RTU runs, run 22).
 Open items
 ----------
 
-The sign-off of release 1.1 (run 27) had not finished when these notes were
-written, so its pending list is not given here. In release 1.0 the list held
-one of the project's targets, ``layout_cells``, which the block is handed over
-with rather than closed. The table below gives the items that the layout of
-run 26 leaves open.
+The sign-off of release 1.1 (run 27) passed with the release bars, so no
+check of sign-off is open. ``signoff/pending`` holds two targets of the
+project's own, which the block is handed over with rather than closed. In
+release 1.0 it held one, ``layout_cells``.
 
 Global routing of run 26 ends with 71 gcell edges over the reserved capacity,
 65 of them horizontal, most beside node banks 1 and 3 and west of the cluster
@@ -652,11 +649,6 @@ Not run
 
 These were not run, and the figures above don't cover them:
 
-* Power and IR drop of release 1.1. Section Power gives the figures of
-  release 1.0, because the power and IR checks of run 27 had not finished
-  when these notes were written.
-* ``make handoff-check-bad`` on the views of release 1.1. The check's refusals
-  were shown on broken copies of the release 1.0 views (runs 19 and 22).
 * Flat timing of a shader core with copies of the block inside. Only one copy
   was timed, flat and through its model, with ideal wires at its ports (runs
   21 and 28).

@@ -841,7 +841,7 @@ review lists the run that covers each of its findings.
 ``make signoff`` builds the layout, runs these checks and then the sign-off
 command, whose figures are compared with ``runs/signoff.csv``. From a fresh
 clone of the release commit with an empty build folder it gave SIGNOFF PASS
-for release 1.0 (RTU runs, run 18) and @V27PLAN@ for release 1.1 with the
+for release 1.0 (RTU runs, run 18) and SIGNOFF PASS for release 1.1 with the
 release bars (RTU runs, run 27).
 
 Known weaknesses

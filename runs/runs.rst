@@ -31,6 +31,10 @@ Run  Change                  Stage reached     WNS       TNS     Hold         Ov
 22   shift SDC handed off    hand-off views    n/a       n/a     n/a          n/a           n/a    33,616      117,581
 23   area by class of 18     area report       n/a       n/a     n/a          n/a           n/a    33,616      117,581
 24   model not optimistic    hand-off views    n/a       n/a     n/a          n/a           n/a    33,616      117,581
+25   area trials             ECO stage         n/a       n/a     n/a          n/a           n/a    n/a         109,550
+26   layout of 1.1, record   sign-off checks   +38.2     0       +9.0         71            0      33,139      109,540
+27   release 1.1 sign-off    sign-off, PASS    +38.2     0       +9.0         n/a           0      33,139      109,540
+28   hand-off views of 1.1   hand-off views    n/a       n/a     n/a          n/a           n/a    33,139      109,540
 ===  ======================  ================  ========  ======  ===========  ============  =====  ==========  =======
 
 Each run has a short record of its own in this folder.
