@@ -227,13 +227,14 @@ visits a split or leaf node. A pop takes the same pipeline without a node read.
      - Decide: finish, restart at the root, go to node n, pop again, or finish
        at the step limit.
    * - 11
-     - Write the next pass into the return FIFO, a push into the push queue,
-       or a park into the park queue.
+     - The next pass is already in the ray's entry of the lane's context
+       store, written at the end of cycle 10. Its index goes into the return
+       queue or the park queue, and a push into the push queue.
      - As for a step.
 
-The next pass written at the end of cycle 11 is at the head in cycle 12, so a
-descending step without conflicts takes 12 cycles. The return FIFO's
-head register is written directly when the FIFO is empty, so there is no
+The next pass queued at the end of cycle 11 is at the head in cycle 12, so a
+descending step without conflicts takes 12 cycles. The return queue's head
+register is loaded directly when the queue is empty, so there is no
 combinational path from cycle 11 to cycle 0.
 
 The loop length is fixed, so long paths are fixed in the RTL (one-hot grants,
@@ -248,17 +249,17 @@ Lane queues and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane has a new-ray register of one entry, filled by the scheduler, and a
-return FIFO of ``LANE_CREDITS`` = 12 entries, filled from its cycle 11. The
-head is the return FIFO's first entry when there is one, and otherwise the
+return queue of ``LANE_CREDITS`` = 12 entries, filled from its cycle 11. The
+head is the return queue's first entry when there is one, and otherwise the
 new-ray register, so returning rays always go ahead of new ones. A head that
 loses arbitration waits while the stages behind it keep moving, and their rays
-queue in the return FIFO.
+queue in the return queue.
 
 The scheduler holds the credits. It counts the rays in each lane, one up at an
 issue and one down when that lane's park is taken, and issues to a lane only
 while its count is below 12 and its new-ray register is empty. A ray in a lane
-is always in one place (the new-ray register, the return FIFO, a
-pipeline stage or the park queue), so the return FIFO and the park queue, 12
+is always in one place (the new-ray register, the return queue, a
+pipeline stage or the park queue), so the return queue and the park queue, 12
 entries each, can't overflow. Twelve is also the loop length: twelve rays
 can keep a lane busy in every cycle, and a thirteenth would only wait.
 
@@ -266,6 +267,99 @@ The push queue has 16 entries and drains into the stack through the lane's
 stack port. The head does not move on while the push queue holds four or more
 entries. At most three are then queued, and each of the twelve rays in the
 pipeline adds at most one more, so it holds 15 at most.
+
+Lane context store
+~~~~~~~~~~~~~~~~~~
+
+Since release 1.2 a lane keeps the contexts of its queued rays in one store of
+12 entries, and its return and park queues hold only entry indices. Up to
+release 1.1 the return FIFO and the park queue held 12 contexts each, although
+a lane never holds more than 12 rays. The index is the ray's credit in the
+lane. It is taken at issue from a mask of free indices (lowest free index
+first) and given back at the edge at which the table takes the ray's park. The
+scheduler's credit count guarantees a free index at every issue.
+
+A ray's index travels with it through the new-ray register and stages 1 to 11.
+At the end of cycle 10 every ray writes its next context into its own entry,
+whether it returns or parks. In cycle 11 its index goes into the return queue
+or, with the park kind and error bit, into the park queue. The return queue
+keeps a head register that holds the whole context, as the FIFO did, so the
+head is still a register in cycle 0. Behind it is a ring of 11 indices. The
+park queue's pending-push counts and ready bits are unchanged.
+
+The store has one write port and two read ports:
+
+===========  ==================================  ===================================================
+Port         When                                Path
+===========  ==================================  ===================================================
+Write        End of cycle 10, one entry          Decide stage's next context into the entry that
+                                                 ``index_10`` selects, behind the entry's clock gate
+Head read    At each load of the return queue's  Ring index (or ``index_11`` when the ring is empty),
+             head register                       decode, 12-to-1 AND-OR, head register
+Park read    Every cycle                         Park queue's head index, decode, 12-to-1 AND-OR,
+                                                 park payload to the table's park port
+===========  ==================================  ===================================================
+
+Estimated at SS with 25 ps a gate level and 55 ps clock to output, the head
+read takes about 400 ps from the ring pointer to the head register and doesn't
+touch the grant, which still reaches only the clock-gate enables. The park read
+adds about 80 ps (index mux and decode) in front of the park payload, and the
+write adds a fanout of 12 to the decide stage's output, about 40 ps more than
+the single cycle-11 register it replaces. None is on the three tight paths.
+
+The fields that a lane keeps for a ray, with the cycles that write and read
+them (N is the new-ray register, S the store):
+
+==============  ====  ==========================  ===========================================
+Field           Bits  Written                     Read
+==============  ====  ==========================  ===========================================
+ID              6     Issue (N)                   0 (ray row, pop's stack row), 11 (push), park
+Operation       1     Issue, 10                   0, 2, 3, 5, 7, 9, 10
+Node            10    Issue, 2 (leaf, pop), 10    0 (bank and row), 9, 10
+t_near          32    Issue, 2 (pop), 10          8, 9, 10, park
+t_far           32    Issue, 10                   8, 9, 10, 11 (push end), park
+tmax            32    Issue, 2 (leaf), 10         2, 8 and 9 (pop), 10 (restart), park (leaf)
+Top, count      7     Issue, 10                   0 (pop slot and count), 10, 11 (push), park
+Steps           13    Issue, 2                    2 (limit), park
+Index           4     Issue                       Every stage, 10 (store write), 11 (queues)
+==============  ====  ==========================  ===========================================
+
+The flight stages must carry every field that cycles 8 to 10 read. The ID, the
+steps and a split step's tmax are carried only to be written back, but a ray's
+first pass starts from the new-ray register and not from the store, so taking
+them off the stages would need a second write port (a 2-to-1 mux in front of
+every one of the 1,596 stored bits, or a read at cycle 10 from an entry that
+the first pass has not written). They stay on the stages, which carry the
+4-bit index as well.
+
+Flops of one lane before and after:
+
+======================================  =============  =============
+Structure                               Release 1.1    Release 1.2
+======================================  =============  =============
+Return FIFO, head and 11 entries        1,596          --
+Return queue, head and 11 indices       --             137 + 44
+Return control                          27             27
+Park queue payloads                     1,596          72
+Park queue control                      108            108
+Context store                           --             1,596
+Cycle-11 registers                      180            60
+Free mask, indices in stages 1 to 10    --             56
+Total                                   3,507          2,100
+======================================  =============  =============
+
+That is 1,407 flops fewer a lane, 5,628 for the block.
+
+The store needs no reset. An entry is read only while its index is queued,
+and every queued index was written at the end of cycle 10 of the same pass.
+Each index belongs to one ray, and a ray is in one place at a time, so a write
+and a read never meet in one entry, and the return and park queues never hold
+the same index. A freed index can be taken by a new ray at the earliest one
+cycle after the park read it, and that ray writes the entry ten cycles later
+still. A lane reset clears the queues and the free mask, and leaves the store
+as it is. A hit word never meets a ray in the lane, because the table takes a
+ray's hit word only while its leaf is outstanding and the ray is out of the
+lanes, so the store's tmax is the same copy as the context's was.
 
 Stack order
 ~~~~~~~~~~~
@@ -755,11 +849,8 @@ keeps 9,228 (RTU runs, run 25). After the scan swap (0.365 um2 a flop) the flops
 take about 14,000 um2. ``SCAN_CHAINS`` is 100, so each chain holds 388 or 389
 flops. The design is neither padded nor cut to meet a figure.
 
-The lane's return FIFO and park queue have 12 entries each, while a lane holds
-at most 12 rays. One store of 12 contexts per lane, addressed by a ray's credit
-and read through two short queues of indices, would save about 1,600 flops and
-their read logic per lane, about 7,000 cells in all. It changes the lane's
-structure and is not part of release 1.1.
+Release 1.2 replaces the lane's return FIFO and park queue payloads by one
+context store per lane, 5,628 flops fewer (section Lane context store).
 
 RTL freeze
 ----------
