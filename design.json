@@ -20,6 +20,7 @@
     "rtl/rtu_hit_in.sv",
     "rtl/rtu_result.sv",
     "rtl/rtu_park_queue.sv",
+    "rtl/rtu_context_store.sv",
     "rtl/rtu_lane.sv",
     "rtl/rtu_xbar.sv",
     "rtl/rtu_node_bank.sv",

@@ -1,9 +1,10 @@
 // Traversal lane: one step or pop per cycle through a 12-cycle loop.
-// The head of the lane is the return FIFO's first ray, or else the new-ray register. A step head asks for its
+// The head of the lane is the return queue's first ray, or else the new-ray register. A step head asks for its
 // node bank and reads its ray row, a pop head reads its stack top, and the head moves on when it is granted.
 // Node and ray data arrive in cycle 2, cycles 3 to 7 compute t_split = (split - origin) * recip, and cycles 8
-// to 10 compare, clip and decide. In cycle 11 the ray goes back into the return FIFO, with a push of its far
-// child if it has one, or it parks for a leaf word or a finish.
+// to 10 compare, clip and decide. Each ray owns one entry of the context store from issue until its park is
+// taken. At the end of cycle 10 it writes its next context there, and in cycle 11 its entry index goes into
+// the return queue, with a push of its far child if it has one, or into the park queue.
 module rtu_lane
   import rtu_pkg::*;
 #(
@@ -47,6 +48,7 @@ module rtu_lane
   localparam int PUSH_DEPTH  = 16;
   localparam int PUSH_LIMIT  = 4;
   localparam int PUSH_LEVEL  = 5;
+  localparam int INDEX_WIDTH = $clog2(LANE_CREDITS);
 
   // A ray between cycles 3 and 10. Some fields are reused by the kinds that do not need them.
   typedef struct packed {
@@ -62,6 +64,7 @@ module rtu_lane
     logic [2:0]  top;
     logic [3:0]  count;
     logic [12:0] steps;
+    logic [INDEX_WIDTH-1:0] index;
   } flight_t;
 
   typedef struct packed {
@@ -75,32 +78,59 @@ module rtu_lane
   // cycle 0: head and requests
 
   logic                   return_write;
-  context_t               return_write_data;
   logic                   return_read;
   logic                   return_valid;
   context_t               return_head;
+  logic [INDEX_WIDTH-1:0] return_head_index;
+  logic                   store_write;
+  logic [INDEX_WIDTH-1:0] store_write_index;
+  context_t               store_write_data;
+  logic [INDEX_WIDTH-1:0] index_11;
+  logic [INDEX_WIDTH-1:0] park_index;
+  context_t               park_context;
 
-  rtu_fifo #(
-    .WIDTH ($bits(context_t)),
+  rtu_context_store #(
     .DEPTH (LANE_CREDITS)
-  ) u_return (
-    .clk         (clk),
-    .rst         (rst),
-    .test_enable (test_enable),
-    .write_valid (return_write),
-    .write_data  (return_write_data),
-    .read        (return_read),
-    .read_valid  (return_valid),
-    .read_data   (return_head),
-    .level       ()
+  ) u_store (
+    .clk               (clk),
+    .rst               (rst),
+    .test_enable       (test_enable),
+    .write_valid       (store_write),
+    .write_index       (store_write_index),
+    .write_data        (store_write_data),
+    .return_write      (return_write),
+    .return_index      (index_11),
+    .return_read       (return_read),
+    .return_valid      (return_valid),
+    .return_head       (return_head),
+    .return_head_index (return_head_index),
+    .park_index        (park_index),
+    .park_context      (park_context)
   );
 
+  // free entries
+  // An entry is taken at issue and given back at the edge at which the table takes the ray's park. The
+  // scheduler's credits keep at least one entry free whenever it can issue.
+  logic [LANE_CREDITS-1:0] free_q;
+  logic [INDEX_WIDTH-1:0]  free_index;
+  logic                    park_taken;
+
+  always_comb begin
+    free_index = '0;
+    for (int i = LANE_CREDITS - 1; i >= 0; i--) begin
+      if (free_q[i]) begin
+        free_index = INDEX_WIDTH'(i);
+      end
+    end
+  end
+
   // new-ray register
-  logic     new_valid_q;
-  context_t new_context_q;
-  logic     issue_take;
-  logic     new_clk;
-  logic     advance;
+  logic                   new_valid_q;
+  context_t               new_context_q;
+  logic [INDEX_WIDTH-1:0] new_index_q;
+  logic                   issue_take;
+  logic                   new_clk;
+  logic                   advance;
 
   assign issue_ready = ~new_valid_q & ~rst;
   assign issue_take = issue_valid & issue_ready;
@@ -114,6 +144,21 @@ module rtu_lane
 
   always_ff @(posedge new_clk) begin
     new_context_q <= issue_context;
+    new_index_q   <= free_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_q <= '1;
+    end else begin
+      for (int i = 0; i < LANE_CREDITS; i++) begin
+        if (issue_take & (free_index == INDEX_WIDTH'(i))) begin
+          free_q[i] <= 1'b0;
+        end else if (park_taken & (park_index == INDEX_WIDTH'(i))) begin
+          free_q[i] <= 1'b1;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -125,13 +170,15 @@ module rtu_lane
   end
 
   // head
-  context_t head;
-  logic     head_valid;
-  logic     head_step;
-  logic     head_pop_stack;
-  logic     head_pop_free;
+  context_t               head;
+  logic [INDEX_WIDTH-1:0] head_index;
+  logic                   head_valid;
+  logic                   head_step;
+  logic                   head_pop_stack;
+  logic                   head_pop_free;
 
   assign head = return_valid ? return_head : new_context_q;
+  assign head_index = return_valid ? return_head_index : new_index_q;
   assign head_valid = return_valid | new_valid_q;
   assign head_step = head_valid & (head.op == OP_STEP);
   assign head_pop_stack = head_valid & (head.op == OP_POP) & (head.count != 4'd0);
@@ -190,10 +237,12 @@ module rtu_lane
 
   // cycles 1 and 2: SRAM read, then decode
 
-  context_t context_1;
-  context_t context_2;
-  logic     stage_1_clk;
-  logic     stage_2_clk;
+  context_t               context_1;
+  context_t               context_2;
+  logic [INDEX_WIDTH-1:0] index_1;
+  logic [INDEX_WIDTH-1:0] index_2;
+  logic                   stage_1_clk;
+  logic                   stage_2_clk;
 
   rtu_clock_gate u_gate_1 (
     .clk         (clk),
@@ -204,6 +253,7 @@ module rtu_lane
 
   always_ff @(posedge stage_1_clk) begin
     context_1 <= head;
+    index_1   <= head_index;
   end
 
   rtu_clock_gate u_gate_2 (
@@ -219,6 +269,7 @@ module rtu_lane
 
   always_ff @(posedge stage_2_clk) begin
     context_2_inverted <= ~context_1;
+    index_2            <= index_1;
   end
 
   assign context_2 = ~context_2_inverted;
@@ -246,6 +297,7 @@ module rtu_lane
     flight_2.t_far = context_2.t_far;
     flight_2.top = context_2.top;
     flight_2.count = context_2.count;
+    flight_2.index = index_2;
     if (context_2.op == OP_STEP) begin
       flight_2.leaf = node_leaf;
       flight_2.recip_sign = recip_axis[31];
@@ -539,9 +591,15 @@ module rtu_lane
     end
   end
 
-  // cycle 11: write back
+  // end of cycle 10: every ray writes its next context into its own entry
+  assign store_write = valid_q[10];
+  assign store_write_index = flight_q[10].index;
+  assign store_write_data = next_10;
 
-  context_t    next_11;
+  // cycle 11: queue writes
+
+  logic [5:0]  id_11;
+  logic [2:0]  top_11;
   logic [9:0]  push_node_11;
   logic [31:0] push_end_11;
   logic        do_return_11;
@@ -559,7 +617,9 @@ module rtu_lane
   );
 
   always_ff @(posedge stage_11_clk) begin
-    next_11      <= next_10;
+    index_11     <= flight_q[10].index;
+    id_11        <= next_10.id;
+    top_11       <= next_10.top;
     push_node_11 <= far_child_10;
     push_end_11  <= flight_q[10].t_far;
     do_return_11 <= do_return_10;
@@ -570,12 +630,11 @@ module rtu_lane
   end
 
   assign return_write = valid_q[11] & do_return_11;
-  assign return_write_data = next_11;
 
   // push queue
   assign push_write = valid_q[11] & do_push_11;
-  assign push_write_data.id = next_11.id;
-  assign push_write_data.slot = next_11.top;
+  assign push_write_data.id = id_11;
+  assign push_write_data.slot = top_11;
   assign push_write_data.entry.node = push_node_11;
   assign push_write_data.entry.t_far = push_end_11;
 
@@ -595,23 +654,14 @@ module rtu_lane
   );
 
   // park queue
-  logic  park_write;
-  park_t park_write_data;
+  // The queue holds the park's kind, error bit and entry index. The rest of the park word is the entry.
+  logic                     park_write;
+  logic [INDEX_WIDTH+1:0]   park_queue_head;
 
   assign park_write = valid_q[11] & do_park_11;
-  assign park_write_data.kind = park_kind_11;
-  assign park_write_data.error = error_11;
-  assign park_write_data.id = next_11.id;
-  assign park_write_data.node = next_11.node;
-  assign park_write_data.t_near = next_11.t_near;
-  assign park_write_data.t_far = next_11.t_far;
-  assign park_write_data.first_primitive = next_11.tmax[21:0];
-  assign park_write_data.primitive_count = next_11.tmax[30:22];
-  assign park_write_data.top = next_11.top;
-  assign park_write_data.count = next_11.count;
-  assign park_write_data.steps = next_11.steps;
 
   rtu_park_queue #(
+    .WIDTH         (INDEX_WIDTH + 2),
     .DEPTH         (LANE_CREDITS),
     .PENDING_WIDTH (PUSH_LEVEL)
   ) u_park (
@@ -619,13 +669,28 @@ module rtu_lane
     .rst           (rst),
     .test_enable   (test_enable),
     .write_valid   (park_write),
-    .write_payload (park_write_data),
+    .write_payload ({park_kind_11, error_11, index_11}),
     .write_pending (push_level),
     .push_done     (push_done_q),
     .park_valid    (park_valid),
     .park_ready    (park_ready),
-    .park_payload  (park_payload)
+    .park_payload  (park_queue_head)
   );
+
+  assign park_index = park_queue_head[INDEX_WIDTH-1:0];
+  assign park_taken = park_valid & park_ready;
+
+  assign park_payload.kind = park_queue_head[INDEX_WIDTH+1];
+  assign park_payload.error = park_queue_head[INDEX_WIDTH];
+  assign park_payload.id = park_context.id;
+  assign park_payload.node = park_context.node;
+  assign park_payload.t_near = park_context.t_near;
+  assign park_payload.t_far = park_context.t_far;
+  assign park_payload.first_primitive = park_context.tmax[21:0];
+  assign park_payload.primitive_count = park_context.tmax[30:22];
+  assign park_payload.top = park_context.top;
+  assign park_payload.count = park_context.count;
+  assign park_payload.steps = park_context.steps;
 
   // stage valids
 
@@ -639,12 +704,17 @@ module rtu_lane
 
   // checks
 
-  // a ray written into an empty return FIFO is the head in the next cycle and asks for its bank then
+  // a ray queued into an empty return queue is the head in the next cycle and asks for its bank then
   returned_ray_is_head: assert property (@(posedge clk) disable iff (rst)
-    (~rst & return_write & ~return_valid) |=> (return_valid & (head == $past(return_write_data))));
+    (~rst & return_write & ~return_valid) |=> (return_valid & (head_index == $past(index_11))));
   returned_ray_requests: assert property (@(posedge clk) disable iff (rst)
     (~rst & return_write & ~return_valid) |=>
       (node_request | (head.op != OP_STEP) | ~ray_read_allowed | ~push_room));
+
+  // entries are taken only while free and used only while taken
+  issue_has_entry: assert property (@(posedge clk) disable iff (rst) (~rst & issue_take) |-> (|free_q));
+  store_write_taken: assert property (@(posedge clk) disable iff (rst) (~rst & store_write) |-> ~free_q[store_write_index]);
+  park_taken_taken: assert property (@(posedge clk) disable iff (rst) (~rst & park_taken) |-> ~free_q[park_index]);
 
   node_grant_asked: assert property (@(posedge clk) disable iff (rst) (~rst & node_grant) |-> node_request);
   stack_grant_asked: assert property (@(posedge clk) disable iff (rst) (~rst & stack_grant) |-> stack_request);

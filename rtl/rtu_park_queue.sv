@@ -3,9 +3,8 @@
 // for each push_done pulse. The lane may send push_done a cycle after the stack took the push, as long as
 // write_pending is counted the same way. A ready bit per entry is kept as a register, so park_valid is an
 // AND-OR of registers.
-module rtu_park_queue
-  import rtu_pkg::*;
-#(
+module rtu_park_queue #(
+  parameter int WIDTH         = 6,
   parameter int DEPTH         = 12,
   parameter int PENDING_WIDTH = 5
 ) (
@@ -13,12 +12,12 @@ module rtu_park_queue
   input  logic                     rst,
   input  logic                     test_enable,
   input  logic                     write_valid,
-  input  park_t                    write_payload,
+  input  logic [WIDTH-1:0]         write_payload,
   input  logic [PENDING_WIDTH-1:0] write_pending,
   input  logic                     push_done,
   output logic                     park_valid,
   input  logic                     park_ready,
-  output park_t                    park_payload
+  output logic [WIDTH-1:0]         park_payload
 );
 
   logic [DEPTH-1:0]                    valid_q;
@@ -26,7 +25,7 @@ module rtu_park_queue
   logic [DEPTH-1:0][PENDING_WIDTH-1:0] pending_q;
   logic [DEPTH-1:0]                    write_pointer_q;
   logic [DEPTH-1:0]                    read_pointer_q;
-  park_t [DEPTH-1:0]                   payload_q;
+  logic [DEPTH-1:0][WIDTH-1:0]        payload_q;
 
   // output
   logic pop;
@@ -92,8 +91,8 @@ module rtu_park_queue
   // Each entry stores the complement of its word, which comes straight from the lane's cycle-11 registers,
   // so that the kit's inverted-output flops need no inverter on either side.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic  entry_clk;
-    park_t entry_inverted_q;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_inverted_q;
 
     rtu_clock_gate u_gate (
       .clk         (clk),
