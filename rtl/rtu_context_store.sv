@@ -1,5 +1,6 @@
 // Context store of a lane: one entry per credit, with the return queue of entry indices in front of the head.
-// Every ray writes its next context into its own entry at the end of cycle 10 and queues its index in cycle 11.
+// A ray's ID and step count are final in cycle 2 and are written into its entry at the end of that cycle, the
+// rest of its next context at the end of cycle 10, and its index is queued in cycle 11.
 // The return queue's head register holds the whole context, loaded from the entry of the ring's first index, or
 // of the index queued in this cycle when the ring is empty, so the lane's cycle 0 still starts from a register.
 module rtu_context_store
@@ -13,10 +14,20 @@ module rtu_context_store
   input  logic                   rst,
   input  logic                   test_enable,
 
-  // cycle 10
+  // cycle 2
+  input  logic                   early_write_valid,
+  input  logic [INDEX_WIDTH-1:0] early_write_index,
+  input  logic [5:0]             early_write_id,
+  input  logic [12:0]            early_write_steps,
+
+  // cycle 10, all fields but the ID and steps
   input  logic                   write_valid,
   input  logic [INDEX_WIDTH-1:0] write_index,
   input  context_t               write_data,
+
+  // cycle 11
+  input  logic [INDEX_WIDTH-1:0] id_index,
+  output logic [5:0]             id,
 
   // cycle 11 and the head
   input  logic                   return_write,
@@ -46,8 +57,23 @@ module rtu_context_store
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic     entry_clk;
-    context_t entry_data_q;
+    logic        early_clk;
+    logic        entry_clk;
+    logic [5:0]  id_q;
+    logic [12:0] steps_q;
+    context_t    entry_data_q;
+
+    rtu_clock_gate u_early_gate (
+      .clk         (clk),
+      .enable      (early_write_valid & (early_write_index == INDEX_WIDTH'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (early_clk)
+    );
+
+    always_ff @(posedge early_clk) begin
+      id_q    <= early_write_id;
+      steps_q <= early_write_steps;
+    end
 
     rtu_clock_gate u_gate (
       .clk         (clk),
@@ -60,10 +86,21 @@ module rtu_context_store
       entry_data_q <= write_data;
     end
 
-    assign entry_q[i] = entry_data_q;
+    always_comb begin
+      entry_q[i] = entry_data_q;
+      entry_q[i].id = id_q;
+      entry_q[i].steps = steps_q;
+    end
   end
 
   assign park_context = read_entry(entry_q, park_index);
+
+  always_comb begin
+    id = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      id = id | ((id_index == INDEX_WIDTH'(entry)) ? entry_q[entry].id : '0);
+    end
+  end
 
   // return ring of indices
   logic [RING-1:0]                  write_pointer_q;
@@ -160,6 +197,8 @@ module rtu_context_store
   // checks
 
   write_in_range: assert property (@(posedge clk) disable iff (rst) (~rst & write_valid) |-> (write_index < INDEX_WIDTH'(DEPTH)));
+  early_write_in_range: assert property (@(posedge clk) disable iff (rst)
+    (~rst & early_write_valid) |-> (early_write_index < INDEX_WIDTH'(DEPTH)));
   head_is_entry: assert property (@(posedge clk) disable iff (rst)
     (~rst & head_load) |=> (return_head == entry_q[return_head_index]));
   no_overflow: assert property (@(posedge clk) disable iff (rst) (~rst & return_write & ~pop) |-> (level_q != LEVEL_WIDTH'(DEPTH)));

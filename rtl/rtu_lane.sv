@@ -50,9 +50,9 @@ module rtu_lane
   localparam int PUSH_LEVEL  = 5;
   localparam int INDEX_WIDTH = $clog2(LANE_CREDITS);
 
-  // A ray between cycles 3 and 10. Some fields are reused by the kinds that do not need them.
+  // A ray between cycles 3 and 10. Some fields are reused by the kinds that do not need them. The ID and
+  // steps stay behind in the context store.
   typedef struct packed {
-    logic [5:0]  id;
     logic        op;
     logic        leaf;
     logic        limit;       // the step limit ends this step or pop
@@ -63,7 +63,6 @@ module rtu_lane
     logic [31:0] tmax;        // leaf: primitive count and first primitive
     logic [2:0]  top;
     logic [3:0]  count;
-    logic [12:0] steps;
     logic [INDEX_WIDTH-1:0] index;
   } flight_t;
 
@@ -82,9 +81,14 @@ module rtu_lane
   logic                   return_valid;
   context_t               return_head;
   logic [INDEX_WIDTH-1:0] return_head_index;
+  logic                   store_early_write;
+  logic [12:0]            store_early_steps;
   logic                   store_write;
   logic [INDEX_WIDTH-1:0] store_write_index;
   context_t               store_write_data;
+  logic [5:0]             id_11;
+  context_t               context_2;
+  logic [INDEX_WIDTH-1:0] index_2;
   logic [INDEX_WIDTH-1:0] index_11;
   logic [INDEX_WIDTH-1:0] park_index;
   context_t               park_context;
@@ -95,9 +99,15 @@ module rtu_lane
     .clk               (clk),
     .rst               (rst),
     .test_enable       (test_enable),
+    .early_write_valid (store_early_write),
+    .early_write_index (index_2),
+    .early_write_id    (context_2.id),
+    .early_write_steps (store_early_steps),
     .write_valid       (store_write),
     .write_index       (store_write_index),
     .write_data        (store_write_data),
+    .id_index          (index_11),
+    .id                (id_11),
     .return_write      (return_write),
     .return_index      (index_11),
     .return_read       (return_read),
@@ -238,9 +248,7 @@ module rtu_lane
   // cycles 1 and 2: SRAM read, then decode
 
   context_t               context_1;
-  context_t               context_2;
   logic [INDEX_WIDTH-1:0] index_1;
-  logic [INDEX_WIDTH-1:0] index_2;
   logic                   stage_1_clk;
   logic                   stage_2_clk;
 
@@ -292,7 +300,6 @@ module rtu_lane
                     | ((node_kind == 2'd2) ? ray_data.recip_z : 32'd0);
 
   always_comb begin
-    flight_2.id = context_2.id;
     flight_2.op = context_2.op;
     flight_2.t_far = context_2.t_far;
     flight_2.top = context_2.top;
@@ -304,7 +311,6 @@ module rtu_lane
       flight_2.node = node_leaf ? context_2.node : node_data[41:32];
       flight_2.t_near = context_2.t_near;
       flight_2.tmax = node_leaf ? {1'b0, node_data[30:0]} : context_2.tmax;
-      flight_2.steps = context_2.steps + 13'd1;
       flight_2.limit = context_2.steps == 13'(STEP_LIMIT - 1);
     end else begin
       flight_2.leaf = 1'b0;
@@ -312,10 +318,13 @@ module rtu_lane
       flight_2.node = (context_2.count != 4'd0) ? stack_read_data.node : context_2.node;
       flight_2.t_near = (context_2.count != 4'd0) ? stack_read_data.t_far : context_2.t_far;
       flight_2.tmax = context_2.tmax;
-      flight_2.steps = context_2.steps;
       flight_2.limit = context_2.steps == 13'(STEP_LIMIT);
     end
   end
+
+  // end of cycle 2: the ID and the new step count go into the ray's entry
+  assign store_early_write = valid_q[2];
+  assign store_early_steps = context_2.steps + 13'(context_2.op == OP_STEP);
 
   // cycles 3 to 10: ray in flight
 
@@ -527,7 +536,7 @@ module rtu_lane
   logic        error_10;
 
   always_comb begin
-    next_10.id = flight_q[10].id;
+    next_10.id = '0;
     next_10.op = OP_STEP;
     next_10.node = flight_q[10].node;
     next_10.t_near = flight_q[10].t_near;
@@ -535,7 +544,7 @@ module rtu_lane
     next_10.tmax = flight_q[10].tmax;
     next_10.top = flight_q[10].top;
     next_10.count = flight_q[10].count;
-    next_10.steps = flight_q[10].steps;
+    next_10.steps = '0;
     do_return_10 = 1'b0;
     do_push_10 = 1'b0;
     do_park_10 = 1'b0;
@@ -591,14 +600,13 @@ module rtu_lane
     end
   end
 
-  // end of cycle 10: every ray writes its next context into its own entry
+  // end of cycle 10: every ray writes its next context into its own entry, all but the ID and steps
   assign store_write = valid_q[10];
   assign store_write_index = flight_q[10].index;
   assign store_write_data = next_10;
 
   // cycle 11: queue writes
 
-  logic [5:0]  id_11;
   logic [2:0]  top_11;
   logic [9:0]  push_node_11;
   logic [31:0] push_end_11;
@@ -618,7 +626,6 @@ module rtu_lane
 
   always_ff @(posedge stage_11_clk) begin
     index_11     <= flight_q[10].index;
-    id_11        <= next_10.id;
     top_11       <= next_10.top;
     push_node_11 <= far_child_10;
     push_end_11  <= flight_q[10].t_far;
