@@ -661,14 +661,15 @@ module rtu_lane
   );
 
   // park queue
-  // The queue holds the park's kind, error bit and entry index. The rest of the park word is the entry.
+  // The queue holds the park's kind, error bit, ID and entry index, and the rest of the park word is read from
+  // the entry. The ID stays in the queue because the table decodes it into its slot enables late in the cycle.
   logic                     park_write;
-  logic [INDEX_WIDTH+1:0]   park_queue_head;
+  logic [INDEX_WIDTH+7:0]   park_queue_head;
 
   assign park_write = valid_q[11] & do_park_11;
 
   rtu_park_queue #(
-    .WIDTH         (INDEX_WIDTH + 2),
+    .WIDTH         (INDEX_WIDTH + 8),
     .DEPTH         (LANE_CREDITS),
     .PENDING_WIDTH (PUSH_LEVEL)
   ) u_park (
@@ -676,7 +677,7 @@ module rtu_lane
     .rst           (rst),
     .test_enable   (test_enable),
     .write_valid   (park_write),
-    .write_payload ({park_kind_11, error_11, index_11}),
+    .write_payload ({park_kind_11, error_11, id_11, index_11}),
     .write_pending (push_level),
     .push_done     (push_done_q),
     .park_valid    (park_valid),
@@ -687,9 +688,9 @@ module rtu_lane
   assign park_index = park_queue_head[INDEX_WIDTH-1:0];
   assign park_taken = park_valid & park_ready;
 
-  assign park_payload.kind = park_queue_head[INDEX_WIDTH+1];
-  assign park_payload.error = park_queue_head[INDEX_WIDTH];
-  assign park_payload.id = park_context.id;
+  assign park_payload.kind = park_queue_head[INDEX_WIDTH+7];
+  assign park_payload.error = park_queue_head[INDEX_WIDTH+6];
+  assign park_payload.id = park_queue_head[INDEX_WIDTH+5:INDEX_WIDTH];
   assign park_payload.node = park_context.node;
   assign park_payload.t_near = park_context.t_near;
   assign park_payload.t_far = park_context.t_far;
