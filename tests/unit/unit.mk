@@ -59,7 +59,7 @@ lane_list = printf '%s\n' $(LANE_SHARED) $(LANE_OLD) $(1) $(LANE_BENCH) > $(2)
 # $(call lane_run,LIST,SEED,LOG): the exit status of the simulator is left in status
 lane_run = $(call sim_run,$(1),tb_rtu_lane_lockstep,$(2),+seed=$(2) +cycles=$(LANE_CYCLES)) > $(3) 2>&1; status=$$?
 
-.PHONY: unit-lane unit-lane-verilator unit-lane-bad
+.PHONY: unit-lane unit-lane-verilator unit-lane-bad unit-lane-mutants
 .PRECIOUS: $(LANE_DIR)/seed%.log
 
 $(LANE_OLD): tests/unit/unit.mk
@@ -114,3 +114,30 @@ unit-lane-bad: $(LANE_OLD)
 	echo "unit-lane with the fault: $$(tail -1 $(LANE_DIR)/bad/sim.log), exit $$status"; \
 	grep -m1 '^MISMATCH' $(LANE_DIR)/bad/sim.log; \
 	test $$status -ne 0 && grep -q '^MISMATCH' $(LANE_DIR)/bad/sim.log
+
+# Hand mutants of the context store and the lane's new lines, in copies. Each must be caught by a mismatch or
+# an assertion in one of the seeds, and those marked equivalent must pass every seed.
+unit-lane-mutants: $(LANE_DIR)/lane.f
+	python3 tests/unit/lane_mutants.py --list $< --out $(LANE_DIR)/mutants > $(LANE_DIR)/mutants.txt
+	@failed=0; \
+	for name in $$(cat $(LANE_DIR)/mutants.txt); do \
+	  folder=$(LANE_DIR)/mutants/$$name; \
+	  verdict=survived; how=""; \
+	  for seed in $(LANE_SEEDS); do \
+	    log=$$folder/seed$$seed.log; \
+	    $(call lane_run,$$folder/lane.f,$$seed,$$log); \
+	    if [ $$status -ne 0 ] || ! tail -1 $$log | grep -qx 'LANE PASS'; then \
+	      verdict=killed; \
+	      how="seed $$seed: $$(grep -m1 '^MISMATCH' $$log | cut -d' ' -f2-5 | tr -d :)"; \
+	      how="$$how $$($(call sim_failed_assertions,$$log) | sed 's/.*\.//' | sort -u | tr '\n' ' ')"; \
+	      break; \
+	    fi; \
+	  done; \
+	  expected=$$(cat $$folder/expected); \
+	  printf '%-30s %-9s %s\n' $$name $$verdict "$$how"; \
+	  case "$$verdict/$$expected" in \
+	    killed/killed|survived/equivalent*) ;; \
+	    *) echo "  expected $$expected"; failed=1 ;; \
+	  esac; \
+	done; \
+	exit $$failed
