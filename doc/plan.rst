@@ -929,6 +929,18 @@ the SLVT count, and timing with wires on the reserved M7 tracks (``make
 reserved-timing``). Each was seen to fail on a broken input. The RTU design
 review lists the run that covers each of its findings.
 
+The lane of release 1.2 is checked against the lane of release 1.1 in lock step
+(``make unit-lane``). Both take the same random traffic under the scheduler's
+credit rule, with park stalls of up to 60 cycles, withheld grants, rays at the
+step limit and resets in mid-traffic, and every output must match in every
+cycle. The park word is compared only while ``park_valid`` is asserted, because
+release 1.1 shows a stale queue entry there otherwise. Release 1.1's lane is
+taken from the history at build time, so the check needs a full clone and fails
+in a shallow one. It fails on a lane that frees an entry before the table takes
+its park (``make unit-lane-bad``), and on 19 of 25 hand mutants of the context
+store and its use in the lane. The other 6 change no port (``make
+unit-lane-mutants``).
+
 ``make signoff`` builds the layout, runs these checks and then the sign-off
 command, whose figures are compared with ``runs/signoff.csv``. From a fresh
 clone of the release commit with an empty build folder it gave SIGNOFF PASS
