@@ -139,6 +139,8 @@ Module                        Instance                          Job
                                                                 to the lanes, finish
 ``rtu_lane``                  ``u_lane_0`` to ``u_lane_3``      Lane queue, 12-cycle step pipeline, push and
                                                                 park queues
+``rtu_context_store``         inside each lane                  Context store of 12 entries and the return
+                                                                queue's head and ring
 ``rtu_fadd``                  inside each lane                  FP32 subtract, two cycles
 ``rtu_fmul``                  inside each lane                  FP32 multiply, three cycles
 ``rtu_fcmp``                  inside each lane                  FP32 ordered compare
@@ -272,94 +274,101 @@ Lane context store
 ~~~~~~~~~~~~~~~~~~
 
 Since release 1.2 a lane keeps the contexts of its queued rays in one store of
-12 entries, and its return and park queues hold only entry indices. Up to
-release 1.1 the return FIFO and the park queue held 12 contexts each, although
-a lane never holds more than 12 rays. The index is the ray's credit in the
-lane. It is taken at issue from a mask of free indices (lowest free index
-first) and given back at the edge at which the table takes the ray's park. The
-scheduler's credit count guarantees a free index at every issue.
+12 entries (``rtu_context_store``), and its return and park queues hold entry
+indices. Up to release 1.1 the return FIFO and the park queue held 12 contexts
+each, although a lane never holds more than 12 rays. The index is the ray's
+credit in the lane. It is taken at issue from a mask of free indices (lowest
+free index first) and given back at the edge at which the table takes the
+ray's park. The scheduler's credit count guarantees a free index at every
+issue.
 
 A ray's index travels with it through the new-ray register and stages 1 to 11.
-At the end of cycle 10 every ray writes its next context into its own entry,
-whether it returns or parks. In cycle 11 its index goes into the return queue
-or, with the park kind and error bit, into the park queue. The return queue
+Its ID and step count are final in cycle 2, so they are written into its entry
+at the end of cycle 2 and stages 3 to 10 don't carry them. At the end of cycle
+10 the ray writes the rest of its next context into the entry, whether it
+returns or parks. In cycle 11 its index goes into the return queue or, with
+the park kind, the error bit and the ID, into the park queue. The return queue
 keeps a head register that holds the whole context, as the FIFO did, so the
 head is still a register in cycle 0. Behind it is a ring of 11 indices. The
 park queue's pending-push counts and ready bits are unchanged.
 
-The store has one write port and two read ports:
+The store has two write ports and three read ports:
 
-===========  ==================================  ===================================================
-Port         When                                Path
-===========  ==================================  ===================================================
-Write        End of cycle 10, one entry          Decide stage's next context into the entry that
-                                                 ``index_10`` selects, behind the entry's clock gate
-Head read    At each load of the return queue's  Ring index (or ``index_11`` when the ring is empty),
-             head register                       decode, 12-to-1 AND-OR, head register
-Park read    Every cycle                         Park queue's head index, decode, 12-to-1 AND-OR,
-                                                 park payload to the table's park port
-===========  ==================================  ===================================================
+============  ==================================  ===================================================
+Port          When                                Path
+============  ==================================  ===================================================
+Early write   End of cycle 2                      ID and new step count into the entry of ``index_2``
+Write         End of cycle 10                     Decide stage's next context, without ID and steps,
+                                                  into the entry of ``index_10``
+Head read     At each load of the return queue's  Ring index (or ``index_11`` when the ring is empty),
+              head register                       decode, 12-to-1 AND-OR, head register
+ID read       Cycle 11                            ID of the entry of ``index_11``, for the push and the
+                                                  park queue
+Park read     Every cycle                         Park queue's head index, decode, 12-to-1 AND-OR,
+                                                  park word's data fields to the table's park port
+============  ==================================  ===================================================
 
-Estimated at SS with 25 ps a gate level and 55 ps clock to output, the head
-read takes about 400 ps from the ring pointer to the head register and doesn't
-touch the grant, which still reaches only the clock-gate enables. The park read
-adds about 80 ps (index mux and decode) in front of the park payload, and the
-write adds a fanout of 12 to the decide stage's output, about 40 ps more than
-the single cycle-11 register it replaces. None is on the three tight paths.
+Each entry has one clock gate for each write port, and neither opens in reset:
+the store holds no state that reset must clear. The park read runs through a
+stale index while the park queue is empty, and the table takes the park word
+only with ``park_valid``, so that value is never used. The park word's kind,
+error bit and ID come from the queue and not from the store, because the table
+decodes the ID into its slot enables late in the cycle. With the ID taken from
+the store, that path had +7.9 ps at SS (RTU runs, run 29). The head read had
++56.5 ps and the write +210.5 ps on the same layout.
 
 The fields that a lane keeps for a ray, with the cycles that write and read
 them (N is the new-ray register, S the store):
 
-==============  ====  ==========================  ===========================================
-Field           Bits  Written                     Read
-==============  ====  ==========================  ===========================================
-ID              6     Issue (N)                   0 (ray row, pop's stack row), 11 (push), park
-Operation       1     Issue, 10                   0, 2, 3, 5, 7, 9, 10
-Node            10    Issue, 2 (leaf, pop), 10    0 (bank and row), 9, 10
-t_near          32    Issue, 2 (pop), 10          8, 9, 10, park
-t_far           32    Issue, 10                   8, 9, 10, 11 (push end), park
-tmax            32    Issue, 2 (leaf), 10         2, 8 and 9 (pop), 10 (restart), park (leaf)
-Top, count      7     Issue, 10                   0 (pop slot and count), 10, 11 (push), park
-Steps           13    Issue, 2                    2 (limit), park
-Index           4     Issue                       Every stage, 10 (store write), 11 (queues)
-==============  ====  ==========================  ===========================================
+==============  ====  ===========================  ==========================================
+Field           Bits  Written                      Read
+==============  ====  ===========================  ==========================================
+ID              6     Issue (N), 2 (S)             0 (ray row, pop's stack row), 11 (push and
+                                                   park queue)
+Operation       1     Issue, 10                    0, 2, 3, 5, 7, 9, 10
+Node            10    Issue, 2 (leaf, pop), 10     0 (bank and row), 9, 10, park
+t_near          32    Issue, 2 (pop), 10           8, 9, 10, park
+t_far           32    Issue, 10                    8, 9, 10, 11 (push end), park
+tmax            32    Issue, 2 (leaf), 10          2, 8 and 9 (pop), 10 (restart), park (leaf)
+Top, count      7     Issue, 10                    0 (pop slot and count), 10, 11 (push), park
+Steps           13    Issue (N), 2 (S)             2 (limit), park
+Index           4     Issue                        Every stage, 2 and 10 (store writes), 11
+==============  ====  ===========================  ==========================================
 
-The flight stages must carry every field that cycles 8 to 10 read. The ID, the
-steps and a split step's tmax are carried only to be written back, but a ray's
-first pass starts from the new-ray register and not from the store, so taking
-them off the stages would need a second write port (a 2-to-1 mux in front of
-every one of the 1,596 stored bits, or a read at cycle 10 from an entry that
-the first pass has not written). They stay on the stages, which carry the
-4-bit index as well.
+The flight stages carry every field that cycles 8 to 10 read and the index.
+A split step's tmax is carried only to be written back, but a pop reads it in
+cycles 8 to 10, so it stays on the stages.
 
 Flops of one lane before and after:
 
-======================================  =============  =============
-Structure                               Release 1.1    Release 1.2
-======================================  =============  =============
-Return FIFO, head and 11 entries        1,596          --
-Return queue, head and 11 indices       --             137 + 44
-Return control                          27             27
-Park queue payloads                     1,596          72
-Park queue control                      108            108
-Context store                           --             1,596
-Cycle-11 registers                      180            60
-Free mask, indices in stages 1 to 10    --             56
-Total                                   3,507          2,100
-======================================  =============  =============
+=================================================  =============  =============
+Structure                                          Release 1.1    Release 1.2
+=================================================  =============  =============
+Return FIFO, head and 11 entries                   1,596          --
+Return queue, head with its index, 11 indices      --             181
+Return control                                     27             27
+Park queue payloads                                1,596          144
+Park queue control                                 108            108
+Context store                                      --             1,596
+Flight stages 3 to 10                              1,088          968
+Cycle-11 registers                                 180            54
+Free mask, new-ray index, indices of stages 1, 2   --             24
+Total                                              4,595          3,102
+=================================================  =============  =============
 
-That is 1,407 flops fewer a lane, 5,628 for the block.
+That is 1,493 flops fewer a lane, 5,972 for the block, and synthesis keeps
+32,830 flops against 38,802 (RTU runs, run 29).
 
-The store needs no reset. An entry is read only while its index is queued,
-and every queued index was written at the end of cycle 10 of the same pass.
 Each index belongs to one ray, and a ray is in one place at a time, so a write
-and a read never meet in one entry, and the return and park queues never hold
-the same index. A freed index can be taken by a new ray at the earliest one
-cycle after the park read it, and that ray writes the entry ten cycles later
-still. A lane reset clears the queues and the free mask, and leaves the store
-as it is. A hit word never meets a ray in the lane, because the table takes a
-ray's hit word only while its leaf is outstanding and the ray is out of the
-lanes, so the store's tmax is the same copy as the context's was.
+and a read that count never meet in one entry, and the return and park queues
+never hold the same index. A queued index was written at the end of cycles 2
+and 10 of the same pass. A freed index can be taken by a new ray at the
+earliest one cycle after the park read it, and that ray writes the entry at
+the end of its cycle 2, three cycles later still. A lane reset clears the
+queues and the free mask, and leaves the store as it is. A hit word never meets
+a ray in the lane, because the table takes a ray's hit word only while its leaf
+is outstanding and the ray is out of the lanes, so the store's tmax is the
+same copy as the context's was.
 
 Stack order
 ~~~~~~~~~~~
@@ -473,7 +482,7 @@ Stack bank (2)      Lanes                            Round robin. Within a lane 
                                                      a pop only with the push queue empty.
 Ray-store bank      Its lane's read, setup's write   The read, until the write has waited four
                                                      cycles
-Lane head           Return FIFO, new-ray register    Return FIFO first
+Lane head           Return queue, new-ray register   Return queue first
 Park port           Setup, the lanes' park queues    Round robin. A leaf park only with room in the
                                                      leaf queue.
 Issue               Ready slots, lanes               One a cycle. Slots round robin, and lanes round
@@ -903,7 +912,7 @@ Run               What it covers
 ``even_rays``     Even ray IDs only, several pushes before every leaf, answers
                   in the next cycle, so one stack bank is congested
 ``one_bank``      A walk whose nodes all sit in node bank 0, so heads lose
-                  arbitration and return FIFOs fill
+                  arbitration and return queues fill
 ``reset_pulse``   One-cycle resets in heavy traffic, landing on each cycle of
                   the step loop, park writes, hit and leaf words at the ports,
                   node writes and back-to-back pulses, with every assertion on
@@ -913,10 +922,11 @@ Run               What it covers
                   park leaves before the pushes queued ahead of it are written
 ================  ==============================================================
 
-Assertions in the RTL hold in every run: a ray written into an empty return
-FIFO at cycle 11 is the head and requests in the next cycle, no FIFO or queue
-overflows, and no lane reads a ray-store row that setup has not written since
-reset.
+Assertions in the RTL hold in every run: a ray queued into an empty return
+queue at cycle 11 is the head and requests in the next cycle, no FIFO or queue
+overflows, a lane's store entries are taken only while free and written and
+freed only while taken, and no lane reads a ray-store row that setup has not
+written since reset.
 
 The project's own checks cover what sign-off does not: the FP units against the
 model's arithmetic (``make unit-fp``), a four-state simulation from an unknown
