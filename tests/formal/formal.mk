@@ -48,7 +48,7 @@ bad-reset-copies:
 # 108, second half: one step of lane 2 and the scheduler, design against mutant, from any common state.
 # The miter goes to the prover as an AIG whose one output is high where any output or next state differs.
 PARK_VALID_RTL := rtl/rtu_pkg.sv rtl/rtu_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv rtl/rtu_fifo.sv \
-                  rtl/rtu_round_robin.sv rtl/rtu_fadd.sv rtl/rtu_fmul.sv rtl/rtu_fcmp.sv rtl/rtu_park_queue.sv \
+                  rtl/rtu_round_robin.sv rtl/rtu_fadd.sv rtl/rtu_fmul.sv rtl/rtu_fcmp.sv rtl/rtu_park_queue.sv rtl/rtu_context_store.sv \
                   rtl/rtu_lane.sv rtl/rtu_sched.sv
 
 # $(call park_valid_step,DIR,DEFINES,VERDICT)
