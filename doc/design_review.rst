@@ -6,7 +6,9 @@ requirements and the plan and whose task was to break it. Each worked concrete
 cases through it step by step, and only faults shown by a failing case were
 kept. The plan was changed where a case held. R13 to R15 come from a second
 reading of the plan, and R16 to R22 from a reading of the first full pass
-through sign-off.
+through sign-off. R29 to R34 come from a reading of the lane context store of
+release 1.2 by a reviewer who had no part in it, with the requirements, the
+specification and the change in hand, before its RTL was frozen.
 
 A finding is high where its case gives a wrong result, a hang or a missed
 target, medium where it costs margin or needs a rule that the plan lacked, and
@@ -346,3 +348,70 @@ gave.
      - They are listed as clocked apart for pin timing in the sign-off
        configuration, with the reason. The head entry stays within 15 ps.
      - Sign-off's clocks check on release 1.1 (run 27).
+   * - R29
+     - Medium
+     - The specification put the store's park read at about 80 ps more than
+       release 1.1's. The park word's ID went through the park queue's index
+       mux, a decode and the store's 12-to-1 read before the table decodes it
+       into its slot clock-gate enables, a path that had +193.1 ps on the
+       layout of release 1.1 and would lose 300 to 400 ps.
+     - The park queue keeps the ID beside the kind, the error bit and the
+       index (commit d0a79d4), and only the data fields come from the store.
+       The specification gives the measured slacks.
+     - Run 29: with the ID from the store the park path had +7.9 ps at SS
+       (trial b); with the ID in the queue the worst path after the ECO has
+       +37.6 ps (trial c).
+   * - R30
+     - Medium
+     - The head read was estimated with 25 ps a gate level. Release 1.1's
+       shorter head read already took 696 ps of data path, and the store adds
+       an index mux, the ring select and a decode in front of it, which put
+       the estimate near zero slack.
+     - A registered one-hot head select was proposed. The path was measured
+       on the layout first, and the select was not needed.
+     - Run 29: the head read had +56.5 ps at SS on trial b, and is not among
+       the worst paths of trial c.
+   * - R31
+     - Low
+     - The specification said that an entry is read only while its index is
+       queued. The park read runs every cycle, through a stale index while
+       the park queue is empty, so the park word toggles with values that the
+       table never takes.
+     - The specification says so. The table takes the park word only with
+       ``park_valid``.
+     - The lane lock-step check compares the park word while ``park_valid``
+       is high and counts the idle cycles in which it differs; xcheck passes.
+   * - R32
+     - Low
+     - The store's clock gates don't open in reset, unlike the other queues'
+       gates, and a ray in cycle 10 still writes its entry in the reset cycle.
+     - The store holds no state that reset must clear, and every entry is
+       written before its index is queued. The specification states the
+       exception.
+     - ``reset_mid``, ``reset_many`` and ``reset_pulse`` in the bench, and
+       resets with both queues non-empty in the lane lock-step check.
+   * - R33
+     - Low
+     - Units, arbitration, assertions and the size table still named the
+       return FIFO and the park queue's contexts.
+     - The specification names the store and the return queue throughout.
+     - Specification, sections Units, Lane context store, Arbitration and
+       Size.
+   * - R34
+     - None
+     - The five cases asked of the reviewer held: a park and a return on one
+       entry in one cycle can't occur, since an index has one owner; a freed
+       index is read at the edge that frees it and rewritten three cycles
+       later at the earliest; a reset with both queues full leaves only stale
+       entries that nothing reads before they are written; a hit word never
+       meets a ray in a lane, since the table takes it only for a ray out of
+       the lanes; and a blocked park port with a full store can't overflow the
+       park queue, whose pending counts keep the stack order as before.
+     - None.
+     - The assertions ``store_write_taken``, ``park_taken_taken``,
+       ``issue_has_entry`` and ``head_is_entry`` in every bench run; per-cycle
+       port traces of all twelve bench runs identical to release 1.1's on the
+       store's first RTL (commit aa9d2a4); on the frozen RTL, the lane lock-step
+       check against release 1.1's lane (``make unit-lane``,
+       four seeds of 200,000 cycles, refused on a fault by ``make
+       unit-lane-bad``).
