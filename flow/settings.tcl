@@ -44,8 +44,8 @@ set core_margin 2.16
 set row_block 2.16
 set macro_grid_x 0.432
 
-# The outline was frozen with the RTL of release 1.1: n = 1444, a die of 277.280 x 231.120 um.
-set frozen_width_steps 1444
+# The outline was frozen with the RTL of release 1.2: n = 1404, a die of 269.600 x 224.640 um.
+set frozen_width_steps 1404
 
 # M4 tracks, which the macro pins and the side pins use
 set m4_track_offset 0.012
