@@ -22,9 +22,10 @@ if {[file exists $hook]} {
 }
 
 # margins
-# The setup margin applies to the extraction with the fill coupling doubled. Hold at FF is kept
-# at the margin of the ECO stage, which leaves room for the top's flat timing.
-set setup_margin [setting_from_env ECO_SETUP_MARGIN 10]
+# The setup margin applies to the extraction with the fill coupling doubled, and keeps the 20.4 ps that
+# release 1.0 had there. Hold at FF is kept at the margin of the ECO stage, which leaves room for the
+# top's flat timing.
+set setup_margin [setting_from_env ECO_SETUP_MARGIN 21]
 set hold_floor 8
 set watch_band 20
 set max_moves 400
