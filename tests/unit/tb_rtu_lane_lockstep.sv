@@ -241,6 +241,11 @@ module tb_rtu_lane_lockstep;
   // other difference is only counted.
   longint unsigned idle_payload_differs;
 
+  // The stack unit takes the write data only from a lane that asks to write. A reset loads the push queue's
+  // head register from whatever the cycle-11 registers hold, which differs between the two lanes, so the
+  // data are compared while a write is asked for and other differences are only counted.
+  longint unsigned idle_write_data_differs;
+
   task automatic compare_ports();
     compare("issue_ready", 256'(old_ports.issue_ready), 256'(new_ports.issue_ready));
     compare("park_valid", 256'(old_ports.park_valid), 256'(new_ports.park_valid));
@@ -255,7 +260,11 @@ module tb_rtu_lane_lockstep;
     compare("stack_write", 256'(old_ports.stack_write), 256'(new_ports.stack_write));
     compare("stack_id", 256'(old_ports.stack_id), 256'(new_ports.stack_id));
     compare("stack_slot", 256'(old_ports.stack_slot), 256'(new_ports.stack_slot));
-    compare("stack_write_data", 256'(old_ports.stack_write_data), 256'(new_ports.stack_write_data));
+    if ((old_ports.stack_request & old_ports.stack_write) === 1'b1) begin
+      compare("stack_write_data", 256'(old_ports.stack_write_data), 256'(new_ports.stack_write_data));
+    end else if (old_ports.stack_write_data !== new_ports.stack_write_data) begin
+      idle_write_data_differs++;
+    end
     compare("ray_read", 256'(old_ports.ray_read), 256'(new_ports.ray_read));
     compare("ray_read_id", 256'(old_ports.ray_read_id), 256'(new_ports.ray_read_id));
   endtask
@@ -353,6 +362,7 @@ module tb_rtu_lane_lockstep;
     repeat (8) void'(random32());
 
     idle_payload_differs = 0;
+    idle_write_data_differs = 0;
     issues = 0; parks = 0; resets = 0; reset_cycles = 0; resets_both_queues = 0;
     return_full_old = 0; return_full_new = 0; park_full_old = 0; park_full_new = 0; credits_full = 0;
     parks_pending = 0; parks_held = 0; issue_with_park = 0; index_reused = 0; head_bypass = 0;
@@ -457,6 +467,7 @@ module tb_rtu_lane_lockstep;
     $display("COVERAGE resets %0d (%0d cycles)", resets, reset_cycles);
     $display("COVERAGE resets_with_both_queues_busy %0d", resets_both_queues);
     $display("COVERAGE idle_park_payload_differs %0d", idle_payload_differs);
+    $display("COVERAGE idle_stack_write_data_differs %0d", idle_write_data_differs);
     $display("LANE PASS");
     $finish;
   end
