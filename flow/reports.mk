@@ -108,3 +108,37 @@ area-report-bad: $(LAYOUT_DIR)/6_final.def
 	        echo "$$case: the report passed a broken DEF"; exit 1; fi; \
 	    echo "$$case: `tail -1 $(AREA_DIR)/bad/$$case.txt`"; \
 	done
+
+# hold buffers by class
+# Like the area report, this reads the final DEF as it stands. HOLD_DIR takes the report elsewhere where
+# LAYOUT_DIR must not be written. With the margin report's hold paths beside it, each class gets its
+# median skew, logic depth and slack at FF.
+HOLD_DIR   ?= $(LAYOUT_DIR)
+HOLD_PATHS ?= $(MARGIN_DIR)/hold_buffers.tsv
+hold_classes = python3 scripts/hold_classes.py $(1) $(addprefix --lef ,$(gds_lefs))
+
+.PHONY: hold-classes hold-classes-bad
+
+$(HOLD_DIR)/hold_classes.txt: $(LAYOUT_DIR)/6_final.def $(wildcard $(HOLD_PATHS)) scripts/hold_classes.py
+	@mkdir -p $(@D)
+	$(call hold_classes,$<) $(if $(wildcard $(HOLD_PATHS)),--paths $(HOLD_PATHS)) > $@.new
+	mv $@.new $@
+
+hold-classes: $(HOLD_DIR)/hold_classes.txt
+	@sed -n '/^=/,/^Total/{p;/^Total/q}' $<
+	@echo "report in $<"
+
+# A missing DEF, one cut short in its nets, one with a component line that does not parse and one
+# without hold buffers must each be refused, never counted as nothing.
+hold-classes-bad: $(LAYOUT_DIR)/6_final.def
+	@mkdir -p $(HOLD_DIR)/bad
+	rm -f $(HOLD_DIR)/bad/missing.def
+	head -n $$(( $$(wc -l < $<) * 3 / 4 )) $< > $(HOLD_DIR)/bad/cut_short.def
+	awk '{ print } /^COMPONENTS/ && !done { print "    hold1 BUFx2_ASAP7_75t_L + PLACED ( 0 0 ) N ;"; done = 1 }' \
+	    $< > $(HOLD_DIR)/bad/unparsed.def
+	sed -E 's/\<hold([0-9]+)\>/pad\1/g' $< > $(HOLD_DIR)/bad/no_holds.def
+	@for case in missing cut_short unparsed no_holds; do \
+	    if $(call hold_classes,$(HOLD_DIR)/bad/$$case.def) > $(HOLD_DIR)/bad/$$case.txt 2>&1; then \
+	        echo "$$case: hold buffers counted from a broken DEF"; exit 1; fi; \
+	    echo "$$case: `tail -1 $(HOLD_DIR)/bad/$$case.txt`"; \
+	done
