@@ -1,4 +1,4 @@
-Run 29: causes of release 1.1's route overflow, reserved-track margin and hold buffers
+Run 30: causes of release 1.1's route overflow, reserved-track margin and hold buffers
 ======================================================================================
 
 Release 1.1 (run 26) ended global route with 71 gcell edges over the reserved
@@ -77,16 +77,18 @@ No trial brings the count to zero, and the seed alone moves release 1.1 from
 71 to 52 edges, so a single build can't tell a fix from chance. The one
 figure that every trial keeps is the overflow on the two sides of the bank
 column of banks 1 and 3, and the row gap is the only place where wires cross
-that column below M6. We take the gap from 4.32 to 8.64 um (four row blocks,
-``bank_row_gap`` in the settings). The 4.32 um more give 110 M2, 90 M4 and
+that column below M6. Trial G takes the gap from 4.32 to 8.64 um (four row
+blocks, ``bank_row_gap`` in the settings). The 4.32 um more give 110 M2, 90 M4 and
 67 M6 tracks across the column, against about 1,310 M6 tracks over its two
 banks. It is kept free of cells by the same soft blockage as before, and the
 floorplan and placement checks pass (69 and 73 items). With it the edges beside the bank column fell from 40 to 35
 and from 49 to 31 at the two seeds. The totals were 39 and 55, against 71 and
-52, and the rest moved elsewhere, over the scheduler at seed 2. Built from
-this branch (commit b775364), the layout gave trial G's congestion report byte
-for byte, and detailed routing ended with no violations, as it did at seed 2. The table
-lists every trial, each one build at seed 1 unless marked.
+52, and the rest moved elsewhere, over the scheduler at seed 2. Detailed routing
+ended with no violations at both seeds. The wider gap was not taken into the
+flow: its total is within what the seed alone moves, it cost 5,000 placed
+cells and 18 ps of setup at seed 1, and release 1.2's netlist places
+differently again (RTU runs, run 29). The table lists every trial, each one
+built at seed 1 unless marked.
 
 =====================================  ======  ======  ======  =======  =======  ======  =====
 Layout at global route                 Edges,  Bank    Router  Placed   Hold     Setup   Hold
@@ -101,7 +103,7 @@ D: A, half density beside the banks    88      72      88      111,497  7,395   
 E: A, routability-driven, seed 1       41      37      42      109,846  6,143    +30.5   +2.9
 E: A, routability-driven, seed 2       63      51      66      109,194  5,745    +17.4   +5.2
 F: E with the route stage's reserves   83      52      86      109,603  5,977    +45.6   +2.1
-G: row gap 8.64 um, seed 1 (the fix)   39      35      41      111,658  7,030    +8.4    +3.4
+G: row gap 8.64 um, seed 1            39      35      41      111,658  7,030    +8.4    +3.4
 G: row gap 8.64 um, seed 2             55      31      57      109,458  6,505    +28.7   +5.0
 H: G and E, seed 1                     65      43      67      112,553  8,355    +23.1   +3.5
 =====================================  ======  ======  ======  =======  =======  ======  =====
@@ -227,7 +229,7 @@ Causes, class by class:
 Not checked
 -----------
 
-* The fix was built to detailed route only, at two seeds. Neither the ECO
+* The wider row gap (trial G) was built to detailed route only, at two seeds. Neither the ECO
   stages, the reserved-track timing, the final layout nor sign-off have run on
   it, and two seeds can't show that it lowers the total, only the edges beside
   banks 1 and 3. At seed 1 it cost 5,004 placed cells, 1,741 of them hold
