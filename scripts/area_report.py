@@ -12,6 +12,7 @@ from margin_summary import CLOCK_CLASSES, HOLD_CLASSES, capture_group, clock_kin
 
 FLOP_ROLES = [
     ("table", "ray-state table (u_sched slots)", r"^u_sched\.g_slot\["),
+    ("store", "context stores and return queues (u_store)", r"^g_lane\[\d+\]\.u_lane\.u_store\."),
     ("return", "return FIFOs (u_return)", r"^g_lane\[\d+\]\.u_lane\.u_return\."),
     ("park", "park queues (u_park)", r"^g_lane\[\d+\]\.u_lane\.u_park\."),
     ("push", "push queues (u_push)", r"^g_lane\[\d+\]\.u_lane\.u_push\."),
