@@ -591,7 +591,7 @@ any start state. The SRAMs keep their contents. The node banks keep the tree,
 a stack row is read only after its ray has pushed it, and a ray-store row is
 written before its ray is ready.
 
-The clock tree is built once for the whole clock: registers, the 510 logic
+The clock tree is built once for the whole clock: registers, the 606 logic
 clock gates and the ten SRAM gates, all from LVT cells (BUFx4 to BUFx12f, a
 BUFx16f root), at a skew bound of 20 ps and a sink slew of at most 50 ps at SS,
 which leaves room under the 60 ps limit at TT. Clock wires are estimated on M5
@@ -644,7 +644,8 @@ in all, against 252 mm (RTU runs, run 17).
 
 ``SCAN_CHAINS`` was set from the flop count at the first synthesis: 38,802
 flops need at least 98 chains of 400, and 100 chains give 388 or 389 flops
-each, with room for a few more flops. In ``shift`` mode
+each, with room for a few more flops. Release 1.2 has 32,830 flops, 328 or 329
+a chain. In ``shift`` mode
 ``scan_en`` is 1 and ``clk`` runs at 100 MHz, so loading a chain of 400 flops
 takes 4 us. Every port has a 4 ns budget in that mode.
 
@@ -828,38 +829,44 @@ flops) (RTU runs, run 01). Three lanes would save a ray-store bank and a lane's
 logic, but they would have to run at about 88% of their conflict ceiling of
 about 2.27 requests per cycle, against 76% for four lanes.
 
-The planned 50,000 cells were far off. Release 1.1 synthesizes to 91,100 cells
-and places 109,540 (RTU runs, run 26), which includes the scan-enable tree, the
-clock tree, 8,175 hold buffers and about 5,900 repair buffers. Release 1.0 had
-96,640 and 117,581. The limit of 100,000 placed cells is not met, and the
-difference is storage. Counting only the registers that the units above must
-hold:
+The planned 50,000 cells were far off, and the measured size is the corrected
+plan. Release 1.2 synthesizes to 86,266 cells and places 104,705 (RTU runs,
+runs 29 and 31), which includes the scan-enable tree, 4,611 clock-tree
+buffers, 7,405 hold buffers and about 6,500 repair buffers. Release 1.1 placed
+109,540 and release 1.0 117,581. The limit of 100,000 placed cells is not met.
+Counting only the registers that the units above must hold, as synthesis keeps
+them:
 
 =============================================================  ===============
 Storage                                                        Flops
 =============================================================  ===============
-Ray-state table, 64 x 136                                      8,704
-Return FIFO of one lane, 12 x 133                              1,596
-Park queue of one lane, 12 x 133                               1,596
-Push queue of one lane, 16 x 51                                816
-New-ray register and pipeline registers of one lane            about 2,400
-Four lanes                                                     about 25,600
-Return registers of crossbar, stacks and ray store             about 1,450
-Intake, setup and reciprocal, leaf, hit and result queues      about 2,500
-Total                                                          about 38,000
+Ray-state table, 64 slots                                      8,576
+Context store and return queue of one lane                     1,804
+Park queue of one lane, 12 x 12 and its control                252
+Push queue of one lane, 16 x 51 and its control                852
+New-ray register, pipeline and arithmetic registers of a lane  1,993
+Four lanes                                                     19,604
+Intake, setup and reciprocal, port queues, return registers    4,650
+of crossbar, stacks and ray store
+Total                                                          32,830
 =============================================================  ===============
 
-Synthesis keeps 38,802 flops. Each kit flop has only an inverted output. In
-release 1.0 that put an inverter in front of every register that copies
-another one, 14,504 inverters in all. Since release 1.1 the lane's stages 2 to
-10 store true and complement in turn, and the FIFO rings and park entries store
-the complement of their words, so the copies need no inverter and synthesis
-keeps 9,228 (RTU runs, run 25). After the scan swap (0.365 um2 a flop) the flops
-take about 14,000 um2. ``SCAN_CHAINS`` is 100, so each chain holds 388 or 389
-flops. The design is neither padded nor cut to meet a figure.
+Each kit flop has only an inverted output. In release 1.0 that put an inverter
+in front of every register that copies another one, 14,504 inverters in all.
+Since release 1.1 the lane's stages 2 to 10 store true and complement in turn,
+and the FIFO rings and park entries store the complement of their words, so
+the copies need no inverter (RTU runs, run 25). After the scan swap (0.365 um2
+a flop) the flops take about 12,000 um2. ``SCAN_CHAINS`` is 100, so each chain
+holds 328 or 329 flops.
 
-Release 1.2 replaces the lane's return FIFO and park queue payloads by one
-context store per lane, 5,628 flops fewer (section Lane context store).
+Of the 7,405 hold buffers, 5,606 pad copies between registers of the lanes,
+most of them from one stage to the next. Each stage has its own clock gate, so
+a copy launches and captures on different branches of the tree, about 29 ps
+apart at FF. One gate for all stages of a lane placed 99,465 cells, within
+the limit, but clocks every stage register of a busy lane in every cycle and
+took the power on the workload from 67.8 to 70.0 mW for the same outline
+(RTU runs, run 29, trial e). The design keeps a gate for each stage. It is
+neither padded nor cut to meet a figure.
 
 RTL freeze
 ----------
@@ -962,7 +969,8 @@ Known weaknesses
 
 * The testbench compares leaf and result words only, so a wrong walk that
   visits the same leaves with the same intervals would pass.
-* Three mutants survive sign-off's mutation check (RTU runs, run 15). A stuck
+* Three mutants survive sign-off's mutation check (RTU runs, run 15), numbered
+  27, 98 and 110 since release 1.2. A stuck
   bit of a park's pending-push count lets the park leave before its lane's
   pushes are written, though the ray's own pushes are written in time and no
   word changes. Only the park-order check of ``make bench`` sees it, in run
@@ -996,10 +1004,12 @@ Known weaknesses
 * The output figures of sign-off and of the port table count from a flop inside
   the block and take 5 to 28 ps of credit for the clock path that a port's flop
   shares with it, which a top doesn't get (RTU runs, run 21).
-* Register-to-register paths take 6,719 of the 8,175 hold buffers of release
-  1.1, most of them on the lanes' flight stages, whose eight clock gates per
-  lane share only the tree above them. Gate copies at the registers halved the
-  clock buffers and took 2,800 hold buffers out, but added as many gates, and
-  were not kept (RTU runs, run 25).
-* The placed size, 109,540 cells, is over the limit of 100,000 (RTU runs,
-  run 25).
+* Register-to-register paths take 5,762 of the 7,405 hold buffers of release
+  1.2, most of them between the lanes' stages, whose eleven clock gates per
+  lane share only the tree above them. One gate per lane took 4,700 of them
+  out but added 2.2 mW on the workload, and gate copies at the registers added
+  as many gates as they saved buffers (RTU runs, runs 25 and 29).
+* The placed size, 104,705 cells, is over the limit of 100,000 (RTU runs,
+  run 29).
+* The park word shows a stale store entry while ``park_valid`` is low, and
+  toggles with it. The table never takes it then.

@@ -11,7 +11,7 @@ PROOF_LIMIT  ?= 300
         proof-reset-copies proof-park-valid-step proof-compare-nan proof-fmul-nan \
         bad-reset-copies bad-park-valid-step bad-compare-nan bad-fmul-nan
 
-# mutant-bench-bad is the bench's own demonstration for mutant 26
+# mutant-bench-bad is the bench's own demonstration for mutant 27 (26 up to release 1.1)
 mutant-proofs: proof-reset-copies proof-park-valid-step proof-compare-nan proof-fmul-nan
 
 mutant-proofs-bad: bad-reset-copies bad-park-valid-step bad-compare-nan bad-fmul-nan
@@ -34,7 +34,7 @@ formal_refuted = { grep -m1 'counterexample trace \[basecase\]' $(1)/proof/logfi
 	printf '%s: exit %s, %.1f s\n' $(2) $$status $$seconds; \
 	test $$status -eq 2 && grep -q 'counterexample trace \[basecase\]' $(1)/proof/logfile.txt
 
-# 108, first half: the reset copies agree from the first edge that samples rst_n low
+# 110 (108 up to release 1.1), first half: the reset copies agree from the first edge that samples rst_n low
 proof-reset-copies:
 	@$(call formal_copy,$(FORMAL_DIR)/reset_copies,rtl/rtu_reset.sv,)
 	@$(call formal_sby,$(FORMAL_DIR)/reset_copies,reset_copies.sby,); \
@@ -45,7 +45,7 @@ bad-reset-copies:
 	@$(call formal_sby,$(FORMAL_DIR)/reset_copies_bad,reset_copies.sby,); \
 	$(call formal_refuted,$(FORMAL_DIR)/reset_copies_bad,$@)
 
-# 108, second half: one step of lane 2 and the scheduler, design against mutant, from any common state.
+# 110, second half: one step of lane 2 and the scheduler, design against mutant, from any common state.
 # The miter goes to the prover as an AIG whose one output is high where any output or next state differs.
 PARK_VALID_RTL := rtl/rtu_pkg.sv rtl/rtu_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv rtl/rtu_fifo.sv \
                   rtl/rtu_round_robin.sv rtl/rtu_fadd.sv rtl/rtu_fmul.sv rtl/rtu_fcmp.sv rtl/rtu_park_queue.sv rtl/rtu_context_store.sv \
@@ -110,7 +110,7 @@ bad-fmul-nan:
 	@$(call formal_sby,$(FORMAL_DIR)/fmul_nan_bad,fmul_nan_sign.sby,); \
 	$(call formal_refuted,$(FORMAL_DIR)/fmul_nan_bad,$@)
 
-# 26: push_burst on a copy of the sources with pending bit 3 of entry 5 of lane 3 stuck at 0. The target
+# 27: push_burst on a copy of the sources with pending bit 3 of entry 5 of lane 3 stuck at 0. The target
 # passes only where the bench fails on the park order check.
 MUTANT_BENCH_DIR := $(FORMAL_DIR)/bench_pending_bit
 
