@@ -8,7 +8,8 @@ kept. The plan was changed where a case held. R13 to R15 come from a second
 reading of the plan, and R16 to R22 from a reading of the first full pass
 through sign-off. R29 to R34 come from a reading of the lane context store of
 release 1.2 by a reviewer who had no part in it, with the requirements, the
-specification and the change in hand, before its RTL was frozen.
+specification and the change in hand, before its RTL was frozen. R35 sums up
+a second such reading of a trial that gave each lane one clock gate.
 
 A finding is high where its case gives a wrong result, a hang or a missed
 target, medium where it costs margin or needs a rule that the plan lacked, and
@@ -415,3 +416,15 @@ gave.
        check against release 1.1's lane (``make unit-lane``,
        four seeds of 200,000 cycles, refused on a fault by ``make
        unit-lane-bad``).
+   * - R35
+     - None
+     - One gate for stages 1 to 11 of a lane, open while any stage holds a
+       ray, was read register by register: each register on the old stage
+       clocks is read only while its own stage holds a ray, the ports don't
+       change, and reset and scan shift still open the gate. Notes on the
+       specification's clocking table, the unused ``valid_q[11]`` term and
+       the untested ``rst`` term were taken into the tidied trial.
+     - The trial was not kept: it placed 99,465 cells but took 2.2 mW more on
+       the workload for the same outline.
+     - Run 29, trials e and f; the bench and the lane lock-step check on both
+       trials.
