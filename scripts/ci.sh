@@ -34,6 +34,7 @@ check reset_xcheck make xcheck
 check signoff_function signoff run signoff/rtu.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
 check bench make bench
 check bench_assertion_bad make bench-assert-bad
+check lane_lockstep make unit-lane unit-lane-bad
 check mutant_proofs make mutant-proofs
 check mutant_proofs_bad make mutant-proofs-bad mutant-bench-bad
 
