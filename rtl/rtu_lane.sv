@@ -251,25 +251,29 @@ module rtu_lane
   logic [INDEX_WIDTH-1:0] index_1;
   logic                   stage_1_clk;
   logic                   stage_2_clk;
+  logic                   flight_clk;
+  logic    [10:3]         stage_clk;
+  logic                   stage_11_clk;
 
-  rtu_clock_gate u_gate_1 (
+  // one gate for every stage of the lane, open while any stage holds a ray
+  rtu_clock_gate u_flight_gate (
     .clk         (clk),
-    .enable      (advance | rst),
+    .enable      (advance | (|valid_q) | rst),
     .test_enable (test_enable),
-    .gated_clk   (stage_1_clk)
+    .gated_clk   (flight_clk)
   );
+
+  assign stage_1_clk = flight_clk;
+  assign stage_2_clk = flight_clk;
+  assign stage_clk = {8{flight_clk}};
+  assign stage_11_clk = flight_clk;
+
 
   always_ff @(posedge stage_1_clk) begin
     context_1 <= head;
     index_1   <= head_index;
   end
 
-  rtu_clock_gate u_gate_2 (
-    .clk         (clk),
-    .enable      (valid_q[1] | rst),
-    .test_enable (test_enable),
-    .gated_clk   (stage_2_clk)
-  );
 
   // The kit's small flops have an inverted output only, so stages 2 to 10 store true and complement in turn and
   // a copy from one stage to the next needs no inverter. Stage 2 and the even flight stages hold the complement.
@@ -329,16 +333,7 @@ module rtu_lane
   // cycles 3 to 10: ray in flight
 
   flight_t [10:3] flight_q;
-  logic    [10:3] stage_clk;
 
-  for (genvar s = 3; s <= 10; s++) begin : g_stage
-    rtu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (valid_q[s-1] | rst),
-      .test_enable (test_enable),
-      .gated_clk   (stage_clk[s])
-    );
-  end
 
   for (genvar s = 3; s <= 10; s++) begin : g_flight
     flight_t flight_in;
@@ -615,14 +610,7 @@ module rtu_lane
   logic        do_park_11;
   logic        park_kind_11;
   logic        error_11;
-  logic        stage_11_clk;
 
-  rtu_clock_gate u_gate_11 (
-    .clk         (clk),
-    .enable      (valid_q[10] | rst),
-    .test_enable (test_enable),
-    .gated_clk   (stage_11_clk)
-  );
 
   always_ff @(posedge stage_11_clk) begin
     index_11     <= flight_q[10].index;
