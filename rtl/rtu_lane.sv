@@ -203,7 +203,6 @@ module rtu_lane
   logic                  push_write;
   push_t                 push_write_data;
 
-
   // requests
   logic pop_request;
 
@@ -249,37 +248,28 @@ module rtu_lane
 
   context_t               context_1;
   logic [INDEX_WIDTH-1:0] index_1;
-  logic                   stage_1_clk;
-  logic                   stage_2_clk;
-  logic                   flight_clk;
-  logic    [10:3]         stage_clk;
-  logic                   stage_11_clk;
+  logic                   stage_clk;
 
-  // one gate for every stage of the lane, open while any stage holds a ray
-  rtu_clock_gate u_flight_gate (
+  // One gate serves stages 1 to 11 and is open while any of them holds a ray. Gates of their own put
+  // neighbouring stages on unshared branches of the tree, and every copy from one stage to the next then
+  // needed a hold buffer. A stage that loads while empty changes nothing, since each is read only with its valid.
+  rtu_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (advance | (|valid_q) | rst),
+    .enable      (advance | (|valid_q[10:1]) | rst),
     .test_enable (test_enable),
-    .gated_clk   (flight_clk)
+    .gated_clk   (stage_clk)
   );
 
-  assign stage_1_clk = flight_clk;
-  assign stage_2_clk = flight_clk;
-  assign stage_clk = {8{flight_clk}};
-  assign stage_11_clk = flight_clk;
-
-
-  always_ff @(posedge stage_1_clk) begin
+  always_ff @(posedge stage_clk) begin
     context_1 <= head;
     index_1   <= head_index;
   end
-
 
   // The kit's small flops have an inverted output only, so stages 2 to 10 store true and complement in turn and
   // a copy from one stage to the next needs no inverter. Stage 2 and the even flight stages hold the complement.
   context_t context_2_inverted;
 
-  always_ff @(posedge stage_2_clk) begin
+  always_ff @(posedge stage_clk) begin
     context_2_inverted <= ~context_1;
     index_2            <= index_1;
   end
@@ -334,7 +324,6 @@ module rtu_lane
 
   flight_t [10:3] flight_q;
 
-
   for (genvar s = 3; s <= 10; s++) begin : g_flight
     flight_t flight_in;
 
@@ -347,7 +336,7 @@ module rtu_lane
     if (s % 2 == 0) begin : g_inverted
       flight_t flight_stage_inverted_q;
 
-      always_ff @(posedge stage_clk[s]) begin
+      always_ff @(posedge stage_clk) begin
         flight_stage_inverted_q <= ~flight_in;
       end
 
@@ -355,7 +344,7 @@ module rtu_lane
     end else begin : g_true
       flight_t flight_stage_q;
 
-      always_ff @(posedge stage_clk[s]) begin
+      always_ff @(posedge stage_clk) begin
         flight_stage_q <= flight_in;
       end
 
@@ -379,17 +368,17 @@ module rtu_lane
   logic [31:0] difference_5;
   logic        difference_valid_5;
 
-  always_ff @(posedge stage_clk[3]) begin
+  always_ff @(posedge stage_clk) begin
     position_3 <= node_data[31:0];
     origin_3   <= origin_axis;
     recip_3    <= recip_axis;
   end
 
-  always_ff @(posedge stage_clk[4]) begin
+  always_ff @(posedge stage_clk) begin
     recip_4 <= recip_3;
   end
 
-  always_ff @(posedge stage_clk[5]) begin
+  always_ff @(posedge stage_clk) begin
     recip_5 <= recip_4;
   end
 
@@ -432,11 +421,10 @@ module rtu_lane
   logic        b_lt;
   logic        c_lt;
 
-
   // The operand selects get their own copies of the op bit, which keeps a buffer tree off the compare path.
   logic [5:0] pop_8;
 
-  always_ff @(posedge stage_clk[8]) begin
+  always_ff @(posedge stage_clk) begin
     pop_8 <= {6{flight_q[7].op == OP_POP}};
   end
 
@@ -485,7 +473,7 @@ module rtu_lane
   logic        b_9;
   logic        c_9;
 
-  always_ff @(posedge stage_clk[9]) begin
+  always_ff @(posedge stage_clk) begin
     t_split_9 <= t_split_8;
     a_9       <= a_lt;
     b_9       <= b_lt;
@@ -506,7 +494,7 @@ module rtu_lane
 
   assign upper_child = flight_q[9].node + 10'd1;
 
-  always_ff @(posedge stage_clk[10]) begin
+  always_ff @(posedge stage_clk) begin
     near_child_10 <= flight_q[9].recip_sign ? upper_child : flight_q[9].node;
     far_child_10  <= flight_q[9].recip_sign ? flight_q[9].node : upper_child;
     far_start_10  <= b_9 ? t_split_9 : flight_q[9].t_near;
@@ -611,8 +599,7 @@ module rtu_lane
   logic        park_kind_11;
   logic        error_11;
 
-
-  always_ff @(posedge stage_11_clk) begin
+  always_ff @(posedge stage_clk) begin
     index_11     <= flight_q[10].index;
     top_11       <= next_10.top;
     push_node_11 <= far_child_10;
