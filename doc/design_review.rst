@@ -9,7 +9,8 @@ reading of the plan, and R16 to R22 from a reading of the first full pass
 through sign-off. R29 to R34 come from a reading of the lane context store of
 release 1.2 by a reviewer who had no part in it, with the requirements, the
 specification and the change in hand, before its RTL was frozen. R35 sums up
-a second such reading of a trial that gave each lane one clock gate.
+a second such reading, of the change that gave each lane one clock gate for
+its stages.
 
 A finding is high where its case gives a wrong result, a hang or a missed
 target, medium where it costs margin or needs a rule that the plan lacked, and
@@ -424,7 +425,7 @@ gave.
        change, and reset and scan shift still open the gate. Notes on the
        specification's clocking table, the unused ``valid_q[11]`` term and
        the untested ``rst`` term were taken into the tidied trial.
-     - The trial was not kept: it placed 99,465 cells but took 2.2 mW more on
-       the workload for the same outline.
-     - Run 29, trials e and f; the bench and the lane lock-step check on both
-       trials.
+     - The notes were taken into the change, which release 1.2 keeps. It
+       costs about 1.6 mW on the workload against a gate for each stage.
+     - Run 29, trials e and f (99,966 placed cells); the bench and the lane
+       lock-step check on both trials; the sign-off of release 1.2.
