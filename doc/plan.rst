@@ -960,9 +960,9 @@ cycle. The park word is compared only while ``park_valid`` is asserted, because
 release 1.1 shows a stale queue entry there otherwise. Release 1.1's lane is
 taken from the history at build time, so the check needs a full clone and fails
 in a shallow one. It fails on a lane that frees an entry before the table takes
-its park (``make unit-lane-bad``), and on 19 of 25 hand mutants of the context
-store and its use in the lane. The other 6 change no port (``make
-unit-lane-mutants``).
+its park (``make unit-lane-bad``), and on 21 of 29 hand mutants of the context
+store, its use in the lane and the lane's stage gate. The other 8 change no
+port (``make unit-lane-mutants``).
 
 ``make signoff`` builds the layout, runs these checks and then the sign-off
 command, whose figures are compared with ``runs/signoff.csv``. From a fresh
