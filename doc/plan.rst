@@ -957,7 +957,8 @@ The lane of release 1.2 is checked against the lane of release 1.1 in lock step
 credit rule, with park stalls of up to 60 cycles, withheld grants, rays at the
 step limit and resets in mid-traffic, and every output must match in every
 cycle. The park word is compared only while ``park_valid`` is asserted, because
-release 1.1 shows a stale queue entry there otherwise. Release 1.1's lane is
+release 1.1 shows a stale queue entry there otherwise, and the stack write data
+only while the lane asks to write, as the stack unit takes them. Release 1.1's lane is
 taken from the history at build time, so the check needs a full clone and fails
 in a shallow one. It fails on a lane that frees an entry before the table takes
 its park (``make unit-lane-bad``), and on 21 of 29 hand mutants of the context
