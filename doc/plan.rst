@@ -687,7 +687,10 @@ to 17,316 um2, so A\ :sub:`core` = 61,675 um2, and the script takes n = 1,444:
 a die of 277.280 x 231.120 um (aspect 1.1997) and a core of 272.916 x
 226.800 um, at 44.8% utilization before the scan swap. The cells went down by
 only 1.8%, because the inverters that release 1.1 saves are the kit's
-smallest cells, so the die lost one width step.
+smallest cells, so the die lost one width step. The lane context store of
+release 1.2 brought the cells to 15,695 um2, so A\ :sub:`core` = 58,073 um2,
+and the script takes n = 1,404: a die of 269.600 x 224.640 um (aspect 1.2001)
+and a core of 265.248 x 220.320 um, at 44.7% utilization.
 
 The plan follows the data flow from west to east::
 
@@ -745,26 +748,26 @@ result 66, scan 201, ``clk`` and ``rst_n`` in the middle), and the east edge
 180, all on M4. Each chain's ``scan_in`` and ``scan_out`` sit as a pair,
 spread from bottom to top in index order.
 
-The two pictures below show the layout of release 1.1 (RTU runs, run 26) and
-were drawn by ``make floorplan-pictures``. The first gives the placement with
-the ten macros labelled by role, the pins coloured by group and the cell
-density. The second is the congestion map of global route. It has 71 gcell
-edges over the reserved capacity, at the east edges of node banks 1 and 3 and
-west of the bank cluster, each with free tracks, where release 1.0 had none.
+The two pictures below show the layout of release 1.2 (RTU runs, run 29,
+trial f) and were drawn by ``make floorplan-pictures``. The first gives the
+placement with the ten macros labelled by role, the pins coloured by group and
+the cell density. The second is the congestion map of global route. It has 18
+gcell edges over the reserved capacity, all horizontal and each with free
+tracks, where release 1.1 had 71 and release 1.0 none.
 
 .. figure:: images/rtu_floorplan_final.png
    :width: 100%
 
-   Placement of run 26. The macros are labelled by role, the
+   Placement of run 29, trial f. The macros are labelled by role, the
    ticks outside the die are the pins, and cells are coloured by the
    standard-cell area in each 2.16 um bin.
 
 .. figure:: images/rtu_congestion.png
    :width: 100%
 
-   Global-route congestion of run 26 after its repair, as usage over capacity
-   for each direction. The circles mark the 71 gcell edges over the reserved
-   capacity.
+   Global-route congestion of run 29, trial f, after its repair, as usage over
+   capacity for each direction. The circles mark the 18 gcell edges over the
+   reserved capacity.
 
 Layers and power
 ----------------
@@ -777,7 +780,7 @@ k divisible by 3 belong to the top for the shader core's buses and are reserved
 across the whole die. They get routing blockages before global routing, no
 power strap, and no block shape after routing. With W = 0.032 + 0.192 n, the die
 has 3n + 1 tracks, from k = 0 at the left edge to k = 3n at the right, and n + 1
-of them are reserved (1,445 of 4,333 at n = 1,444).
+of them are reserved (1,405 of 4,213 at n = 1,404).
 
 The width rule keeps the reservation in a mirrored copy. MY maps a track at x to
 W - x, so track k goes to track k' with 0.016 + 0.064 k' = W - 0.016 - 0.064 k,
@@ -883,7 +886,12 @@ of lines and branches and the mutant bars met, and the outline with it (n =
 area report of run 23 called for (commit 49f2e5e), and was frozen again with
 the outline at commit e1d29cc: a die of 277.280 x 231.120 um (n = 1,444 in the
 width rule) and a core of 272.916 x 226.800 um, 2.16 um inside the die on every
-side. An RTL change needs a reason from a report, a review finding or a failing
+side. For release 1.2 the lane context store (section Lane context store) and
+its review came first, and the RTL changed in four steps recorded in run 29:
+the store (aa9d2a4), the ID and steps written in cycle 2 (2c3d6a1), the ID kept
+in the park queue (d0a79d4) and one gate for a lane's stages (b5ee5c1). The
+outline was frozen at n = 1,404 (f8a1aec), a die of 269.600 x 224.640 um, and
+the width rule gives the same n for the final RTL. An RTL change needs a reason from a report, a review finding or a failing
 test, and is recorded in the RTU runs.
 
 Verification
@@ -998,7 +1006,7 @@ Known weaknesses
 * The scan simulation shifts with zero delays and does not test capture.
 * The placed-netlist proof reads the kit's scan flops through a restated copy of
   their Liberty, checked by truth table against the kit's.
-* Hold at FF has 9.0 ps of margin at sign-off in release 1.1 (run 26), but the
+* Hold at FF has 11.7 ps of margin at sign-off in release 1.2 (run 31), but the
   flat timing of the top with several copies was not run.
 * Power and IR drop rest on the SRAMs' typical-only views and the 1.2 mW per
   macro, and are estimates.

@@ -36,7 +36,7 @@ reason = "scan flops are swapped in and stitched into chains in the layout"
 # take disp_data and disp_header with hold to spare at FF instead of behind hold buffers.
 [[timing.offset]]
 name = ["u_intake.second_data*", "u_intake.second_header*"]
-reason = "captured from the dispatcher port 41 to 45 ps ahead of the mean clock arrival at SS, for hold at FF on disp_data and disp_header"
+reason = "captured from the dispatcher port ahead of the mean clock arrival at SS (24 to 28 ps in release 1.2, 41 to 45 ps in release 1.1), for hold at FF on disp_data and disp_header"
 
 # The project's own reset check must see a table entry left busy behind a closed gate.
 [[fault]]
