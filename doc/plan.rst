@@ -688,7 +688,7 @@ a die of 277.280 x 231.120 um (aspect 1.1997) and a core of 272.916 x
 226.800 um, at 44.8% utilization before the scan swap. The cells went down by
 only 1.8%, because the inverters that release 1.1 saves are the kit's
 smallest cells, so the die lost one width step. The lane context store of
-release 1.2 brought the cells to 15,695 um2, so A\ :sub:`core` = 58,073 um2,
+release 1.2 brought the cells to 15,695 um2, so A\ :sub:`core` = 58,072 um2,
 and the script takes n = 1,404: a die of 269.600 x 224.640 um (aspect 1.2001)
 and a core of 265.248 x 220.320 um, at 44.7% utilization.
 
