@@ -3,31 +3,32 @@ RTU integration notes
 
 The RTU is the kd-tree traversal unit of one shader core. It is a flat ASAP7
 block with ten SRAM macros, one clock and a synchronous reset, hardened once and
-placed 48 times in the GPU. Its outline was frozen again with the RTL of
-release 1.1 at 277.280 x 231.120 um (RTU specification, section RTL freeze).
-Release 1.0 was 277.472 um wide. The ports and what they do are defined in the
-RTU interface. These notes are for whoever places and times the copies in the
-shader cores.
+placed 48 times in the GPU. In release 1.2 each lane keeps the contexts of
+its rays in one store, and the outline was derived again by the width rule at
+269.600 x 224.640 um (RTU runs, run 29). Release 1.1 was 277.280 x 231.120 um.
+The ports and what they do are defined in the RTU interface. These notes are
+for whoever places and times the copies in the shader cores.
 
-The figures here belong to release 1.1. They come from its final layout
-(run 26), the sign-off of that layout (run 27) and its hand-off views (run 28),
-all in the RTU runs. Figures that a new layout can move stand only in the
-tables whose caption names a release and a run, and in the generated pin list.
-Where a figure of release 1.0 (layout of run 18) is kept for comparison, it is
-labelled so. Everything else here follows from the frozen outline and the
-specification.
+The figures here belong to release 1.2. They come from its final layout (run
+29, trial f), the record run of sign-off on that layout (run 31), the release
+sign-off from a fresh clone (run 32) and the hand-off views of the release
+(run 33), all in the RTU runs. Figures that a new layout can move stand only in
+the tables whose caption names a release and a run, and in the generated pin
+list. Where a figure of release 1.1 (layout of run 26) is kept for comparison,
+or stands in for one that only the release sign-off measures, it is labelled
+so. Everything else here follows from the outline and the specification.
 
 Outline and placement
 ---------------------
 
-The outline below is that of release 1.1, read from the routed DEF of run 26.
+The outline below is that of release 1.2, read from the routed DEF of run 29.
 
 =====================  ==========================================================
 Item                   Value
 =====================  ==========================================================
-Die                    277.280 x 231.120 um, the width 0.032 + 0.192 n um with
-                       n = 1,444 and the height 856 rows of 0.270 um
-Core                   272.916 x 226.800 um, 2.16 um inside the die
+Die                    269.600 x 224.640 um, the width 0.032 + 0.192 n um with
+                       n = 1,404 and the height 832 rows of 0.270 um
+Core                   265.248 x 220.320 um, 816 rows, 2.16 um inside the die
 Layers                 M1 to M7. Nothing on M8 or M9, which carry the top's power
 Signal pins            723, on M4, on the west and east edges only
 Power pins             VDD and VSS straps on M7 over the core's height
@@ -37,9 +38,9 @@ Orientations           R0 and MY
 A copy is placed in R0 or MY. The check that keeps the block's shapes off the
 reserved M7 tracks runs on the routed layout and on its MY mirror (``make
 layout-check-routed``), so these are the two orientations we stand behind.
-It passed on the layout of run 26 and on its MY mirror, and the hand-off check
-of run 28 finds no shape of the abstract on or beside a reserved track, as in
-release 1.0 for runs 18 and 19. MX and R180 would keep the reservation, since they
+It passed on the layout of run 29 and on its MY mirror, and the hand-off check
+of run 31 finds no shape of the abstract on or beside a reserved track, as in
+release 1.1 for runs 26 and 28. MX and R180 would keep the reservation, since they
 move nothing in x, but they turn the block against the phase of the top's M8
 straps that its IR analysis assumes (see Power), and nothing was checked in
 them. A rotation by 90 degrees would turn the block's M7 horizontal.
@@ -52,12 +53,14 @@ x = 0.192 m puts its track k on the top's track 3m + k. MY maps track k to
 x puts it on track 3m + 3n - k. Either way a block track is reserved where the top's
 track at the same x is a bus track.
 
-Because the die is 0.032 um wider than 1,444 steps of 0.192 um, two copies side
-by side can't abut. The left edge of the next copy is at least 1,445 x 0.192 =
-277.440 um further on, which leaves a gap of 0.160 um with two of the top's free
-M7 tracks in it. A floorplan drawn for release 1.0 had its copies 1,446 steps
-apart (277.632 um). That pitch still fits, with a gap of 0.352 um, and keeps
-every copy on the bus grid.
+Because the die is 0.032 um wider than 1,404 steps of 0.192 um, two copies side
+by side can't abut. The left edge of the next copy is at least 1,405 x 0.192 =
+269.760 um further on, which leaves a gap of 0.160 um with two of the top's free
+M7 tracks in it. A floorplan drawn for an earlier release still fits, since
+any whole number of steps keeps a copy on the bus grid, but it wastes width.
+The pitch of 1,446 steps (277.632 um) drawn for release 1.0 leaves a gap of
+8.032 um, and the closest pitch of release 1.1, 1,445 steps (277.440 um),
+one of 7.840 um.
 
 In y, a copy is placed so that one of the top's VDD M8 straps runs 3.0 um above
 its bottom edge (see Power). Its signal pins lie on the block's M4 tracks at
@@ -65,7 +68,7 @@ y = 0.012 + 0.048 k um, so the bottom edge must also sit where the top's M4
 tracks run through the pins, or the top's router can't reach them on track.
 With the platform's track offset in both, that is a multiple of 0.048 um.
 Copies stacked in one column keep the M8 phase only at steps of a multiple of
-12.0 um, so the smallest step is 240.0 um, a gap of 8.88 um.
+12.0 um, so the smallest step is 228.0 um, a gap of 3.36 um.
 
 Pins
 ----
@@ -79,31 +82,32 @@ pins of a chain sit side by side, the chains in index order from bottom to top.
 
 In a copy placed MY the west pins face east and the east pins face west, at the
 same y. Section Pin list gives each pin's edge and position and the span of each
-port. Release 1.1 has the same pins on the same edges as release 1.0, and
-``clk`` and ``rst_n`` are where they were, but most other ports moved along
-their edge.
+port. Release 1.2 has the same 723 pins on the same edges as release 1.1, with
+``clk`` and ``rst_n`` still side by side in the middle of the west edge, but
+the die is 6.48 um lower and no pin kept its position.
 
 M7 reservation
 --------------
 
 The block's M7 tracks lie at x = 0.016 + 0.064 k um from its left edge. Those
 with k divisible by 3 are reserved over the whole height of the die and carry no
-block shape after routing. On the outline of release 1.1 (n = 1,444) that
+block shape after routing. On the outline of release 1.2 (n = 1,404) that
 gives:
 
 =============================  ===================================================
-Tracks over the die            3n + 1 = 4,333, from k = 0 to k = 4,332
-Reserved tracks                n + 1 = 1,445, one every 0.192 um
+Tracks over the die            3n + 1 = 4,213, from k = 0 to k = 4,212
+Reserved tracks                n + 1 = 1,405, one every 0.192 um
 First reserved track           x = 0.016 um, its wire touching the left edge
-Last reserved track            x = 277.264 um, its wire touching the right edge
-Free tracks, the block's       2,888
+Last reserved track            x = 0.016 + 0.192 x 1,404 = 269.584 um, its wire
+                               touching the right edge
+Free tracks, the block's       2,808
 =============================  ===================================================
 
 These counts were read from the release, not only derived. The routed DEF of
-run 26 has 4,333 M7 tracks and a blockage on each of the 1,445 reserved ones.
-The abstract of run 28 leaves those 1,445 tracks open and covers the other
-2,888 with its 1,852 M7 obstructions and the 204 supply straps. Release 1.0
-(n = 1,445) had 1,446 reserved tracks of 4,336.
+run 29 has 4,213 M7 tracks and a blockage on each of the 1,405 reserved ones.
+The abstract of run 31 leaves those 1,405 tracks open and covers the other
+2,808 with its 1,800 M7 obstructions, which also lie under the 198 supply
+straps. Release 1.1 (n = 1,444) had 1,445 reserved tracks of 4,333.
 
 The top may route on the reserved tracks with minimum-width wires (0.032 um), of
 any length and switching freely, together with its vias up to M8. The
