@@ -162,27 +162,33 @@ typical corner's 0.70 V), from the feed points down to the cells, with 1.2 mW
 for each of the ten macros on top of the cells' power (RTU specification,
 section Layers and power). The drop in the top's M8 and M9 grid, from its
 supply to the feed points, comes on top of it. The top must therefore keep its
-grid's drop within the chip's limit less 3%. The layout measures far below its
-share, but a redone layout only has to stay under 3%, so the top should budget
-against that and not against the figure below.
+grid's drop within the chip's limit less 3%. The layouts so far measure far
+below that share, but a redone layout only has to stay under 3%, so the top
+should budget against that and not against the figures below.
 
-.. list-table:: Power and IR drop, release 1.1, sign-off of run 27
+.. list-table:: Power and IR drop, release 1.2, record run 31 (IR drop of release 1.1, run 27)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Power on the workload (TT, ``func``, 1.0 GHz)
-     - 69.6 mW, of which 28.7 mW in the ten SRAMs, 11.4 mW in the clock
-       network and 1.5 mW leakage (release 1.0: 70.1 mW)
+     - 69.4 mW, of which 28.7 mW in the ten SRAMs, 10.8 mW in the clock
+       network and 1.5 mW leakage (release 1.1: 69.6 mW)
    * - 48 copies on the workload
-     - 3.34 W
+     - 3.33 W
    * - Current per rail at 0.70 V
-     - 99 mA, about 0.051 mA for each of the 1,938 feed points
+     - 99 mA, about 0.053 mA for each of the 1,881 VDD feed points and
+       0.056 mA for each of the 1,782 VSS ones
    * - Static IR drop, VDD
-     - 0.31% (2.18 mV), release 1.0: 0.26% (1.81 mV)
+     - release 1.1, run 27: 0.31% (2.18 mV)
    * - Static IR drop, VSS
-     - 0.28% (1.95 mV), release 1.0: 0.28% (1.94 mV)
+     - release 1.1, run 27: 0.28% (1.95 mV)
+
+The straps of release 1.2 end below y = 225.0 um, so each VSS strap has one
+feed point fewer than each VDD strap. The IR drop of release 1.2 is measured
+by its release sign-off (run 32), so the two rows above still hold the figures
+of release 1.1.
 
 The workload is the testbench's ``workload`` run (RTU specification, section
 Verification), with activity from a simulation without cell delays, so glitch
@@ -195,14 +201,16 @@ Clock
 
 The block has one clock, ``clk``, which enters on M4 in the middle of the west
 edge, beside ``rst_n``. There are no generated or asynchronous clocks. The tree
-inside drives the 38,802 flops and the ten SRAM clock pins through 510 logic
-clock gates and ten SRAM gates, from a BUFx16f root (RTU specification,
-section Clocking and reset). Since release 1.1 each SRAM gate, and each gate
-whose registers mostly capture input ports, hangs on the branch that leaves the
-least hold to repair at FF. The SRAMs are therefore clocked ahead of the flops'
-mean, and the registers of the intake's second entry, which take
-``disp_data`` and ``disp_header``, about 40 ps ahead of it at SS. Sign-off
-lists them as clocked apart for pin timing.
+inside drives the 32,830 flops and the ten SRAM clock pins through 566 logic
+clock gates and ten SRAM gates, with 4,056 buffers from a BUFx16f root (RTU
+specification, section Clocking and reset). Since release 1.2 the eleven
+stages of a lane share one gate. As in release 1.1, each SRAM gate, and each
+gate whose registers mostly capture input ports, hangs on the branch that
+leaves the least hold to repair at FF. Eight of the ten SRAMs are therefore
+clocked ahead of the flops' mean, and the registers of the intake's second
+entry, which take ``disp_data`` and ``disp_header``, 24 to 28 ps ahead of it
+at SS at sign-off (run 31), where release 1.1 had about 40 ps. Sign-off lists
+them as clocked apart for pin timing.
 
 The port budgets count from the mean clock arrival at the block's flops, so that
 mean is what the top balances against. Its tree must reach the ``clk`` pin of
@@ -214,7 +222,7 @@ top tree that scales otherwise sees the difference as skew against the copy.
 That skew comes out of the room at the ports (see Port timing) and out of their
 hold slack at FF (see Hold margin).
 
-.. list-table:: Clock insertion at ``clk``, release 1.1, layout of run 26 (ps)
+.. list-table:: Clock insertion at ``clk``, release 1.2, layout of run 29 (ps)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -224,35 +232,35 @@ hold slack at FF (see Hold margin).
      - TT
      - FF
    * - Flops, min / mean / max
-     - 291.6 / 332.0 / 365.2
-     - 301.9 / 341.2 / 389.3
-     - 215.0 / 249.1 / 277.0
-     - 171.2 / 202.4 / 228.3
+     - 260.5 / 289.3 / 307.3
+     - 271.3 / 298.8 / 322.7
+     - 198.6 / 218.1 / 233.1
+     - 164.3 / 178.0 / 191.7
    * - Skew over the flops
-     - 73.6
-     - 87.4
-     - 62.0
-     - 57.2
+     - 46.9
+     - 51.5
+     - 34.4
+     - 27.5
    * - SRAM clock pins, from the flops' mean
-     - -61.3 to -0.8
-     - -67.6 to -3.4
-     - -45.3 to -0.8
-     - -36.2 to -1.4
-   * - Port flops (987), from the flops' mean
-     - -40.4 to +18.4
-     - -39.4 to +22.9
-     - -34.1 to +18.4
-     - -31.2 to +18.2
-   * - Liberty clock-tree path, min to max, run 28
+     - -77.2 to +11.2
+     - -84.2 to +20.2
+     - -57.6 to +6.5
+     - -46.5 to +2.8
+   * - Port flops (988), from the flops' mean
+     - -28.9 to +17.7
+     - -27.5 to +23.4
+     - -19.5 to +14.9
+     - -13.8 to +13.5
+   * - Liberty clock-tree path, min to max, run 31
      -
-     - 269.0 to 396.5
+     - 208.7 to 338.1
      -
-     - 163.6 to 232.7
-   * - Mean at sign-off, BUFx4 before ``clk``, run 27
-     - 337.5
+     - 129.1 to 204.9
+   * - Mean at sign-off, BUFx4 before ``clk``, run 31
+     - 313.0
      -
-     - 253.1
-     - 205.6
+     - 232.6
+     - 187.5
 
 The first four rows come from ``make integration-figures``, at a sharp edge on
 ``clk`` as in the hand-off SDC. An arrival is taken midway between the early and
@@ -262,16 +270,23 @@ SS Liberty, with the coupling counted twice on the clock nets too, so its skew
 overstates the real one. The Liberty row is read off the hand-off Liberty files
 at their first transition index (0 ps), and it is derated. Sign-off puts a BUFx4
 in front of each input, ``clk`` included, and its means show how much a slower
-edge at ``clk`` adds: 5.5 ps at SS, 4.0 ps at TT and 3.2 ps at FF over the
-flops' means of the first row. Sign-off reads a clock skew of 72.2 ps and a
+edge at ``clk`` adds: 23.7 ps at SS, 14.5 ps at TT and 9.5 ps at FF over the
+flops' means of the first row. In release 1.1 it added 5.5, 4.0 and 3.2 ps.
+The means are those of the sign-off timing of the record run, read as in
+release 1.1. The sign-off of release 1.1 read a clock skew of 72.2 ps and a
 port skew of 18.5 ps, with the intake's second entry taken as its listed
-offset, and a clock-pin slew of 29.6 ps at TT (run 27).
+offset, and a clock-pin slew of 29.6 ps at TT (release 1.1, run 27). Release
+1.2 has these three from its release sign-off (run 32).
 
-The skew over the flops is more than twice that of release 1.0, whose layout
-of run 18 read 29.8 ps at SS with the tracks empty, 23.8 ps at TT and 23.1 ps at
-FF, with a mean of 297.7 ps at SS. Most of the growth is at the early end, where
-the registers on the moved gates sit. The port figures below are timed on this
-tree, and the top balances against the mean as before.
+The skew over the flops is about two thirds of release 1.1's at SS and half of
+it at FF. The layout of run 26 read 73.6 ps at SS with the tracks empty,
+62.0 ps at TT and 57.2 ps at FF, with a mean of 332.0 ps at SS. Both ends came
+in. At SS the earliest flop is now 28.8 ps ahead of the mean, against 40.4 ps,
+and the latest 18.0 ps after it, against 33.2 ps, and the mean itself is
+42.7 ps shorter. The SRAMs spread wider than before, from the ray-store bank 3
+gate 77.2 ps ahead of the mean to the stack bank 0 gate 11.2 ps after it at
+SS. The port figures below are timed on this tree, and the top balances
+against the mean as before.
 
 Reset
 -----
