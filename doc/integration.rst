@@ -339,13 +339,13 @@ arcs already include the block's derates (5%, and 10% on the SRAMs), while the
 clock-to-output arcs are nominal and take the top's derate. A clock-to-output
 table keeps only a few load points, and behind a long output wire the delay
 bends between them, so each table is moved to the safe side of the flat
-block's arrivals at port loads from 0 to 45 fF (by at most 1.7 ps at SS and
-1.5 ps at FF in the views of run 28). The table gives, for
+block's arrivals at port loads from 0 to 45 fF (by at most 1.5 ps at SS and
+1.6 ps at FF in the views of run 31). The table gives, for
 each group of ports, how much room is left beyond the budget, timed with the
 hand-off SDC. The SS column with the reserved tracks filled is the
 case that the SS Liberty holds.
 
-.. list-table:: Port timing, ``make integration-figures``, release 1.1, layout of run 26 (ps)
+.. list-table:: Port timing, ``make integration-figures``, release 1.2, layout of run 29 (ps)
    :header-rows: 1
    :widths: 14 8 22 12 22 22
 
@@ -357,41 +357,44 @@ case that the SS Liberty holds.
      - Latest arc at SS, tracks filled, derated
    * - West inputs
      - 450
-     - +40.3 (``res_ready``)
-     - +53.4
-     - +11.1 (``disp_data[114]``)
-     - setup 119.8
+     - +30.6 (``disp_header[0]``)
+     - +48.4
+     - +19.4 (``scan_in[89]``)
+     - setup 171.3
    * - West outputs
      - 450
-     - +92.5 (``scan_out[91]``)
-     - +126.9
-     - +30.7 (``res_data[47]``)
-     - 747.2 after the edge
+     - +72.3 (``scan_out[8]``)
+     - +102.0
+     - +21.0 (``res_data[33]``)
+     - 734.9 after the edge
    * - East inputs
      - 350
-     - +117.0 (``leaf_ready``)
-     - +127.9
-     - +26.3 (``hit_valid``)
-     - setup 143.0
+     - +124.6 (``leaf_ready``)
+     - +138.3
+     - +21.0 (``hit_data[38]``)
+     - setup 177.3
    * - East outputs
      - 350
-     - +245.4 (``leaf_data[77]``)
-     - +263.9
-     - +20.6 (``leaf_data[16]``)
-     - 694.3 after the edge
+     - +263.3 (``leaf_valid``)
+     - +267.3
+     - +18.9 (``leaf_data[34]``)
+     - 643.8 after the edge
 
 Outputs are loaded as in the budgets, 10 fF on the west edge and 4 fF on the
 east edge. ``leaf_data[127:111]`` and ``res_data[63:62]`` are tied to 0 by the
 interface and have no arc, and ``scan_en`` has none either, because ``func``
 holds it at 0.
 
-On the layout of run 26 the west inputs still have the least room, and their
-worst setup path still runs from ``res_ready`` to the enable of the intake's
-ready clock gate. Unlike in release 1.0 it is no longer the worst setup path
-of the block, which now lies inside (see Hold margin). With the tracks filled,
-every group has more setup room at SS than on the layout of run 18 (release
-1.0), whose west inputs read +26.4 ps. Hold at FF has less room at the west
-inputs, +11.1 ps against +15.0 ps, and more at the other groups.
+On the layout of run 29 the west inputs still have the least room. Their
+worst setup path still ends at the enable of the intake's ready clock gate, but
+it now starts at ``disp_header[0]`` and no longer at ``res_ready``. In the
+flow's timing the worst setup path of the block lies inside (see Hold margin),
+while at sign-off, with the BUFx4 in front, this port path is the worst. With
+the tracks filled, the west ports have less setup room at SS than on the
+layout of run 26 (release 1.1), the inputs +30.6 ps against +40.3 ps and the
+outputs +72.3 ps against +92.5 ps, and the east ports have more. Hold at FF
+has more room at the west inputs, +19.4 ps against +11.1 ps, and less at the
+other groups, none below +18.9 ps.
 
 The table times the block flat with the hand-off SDC, whose budgets count from
 a flop inside the block, so an output's figure takes credit for the clock path
@@ -400,13 +403,14 @@ and gets no such credit. ``make handoff-model-check`` times every port once
 flat without that credit and once through the Liberty model and abstract in a
 top that holds one copy, with the block's derate of 5% put on the model's
 clock-to-output arcs as the top's (RTU runs, runs 21 and 24). On the views of
-release 1.1 (run 28) it gave MODEL PASS at SS and FF. The inputs agree within
-0.6 ps, except the hold of ``disp_valid``, which reads 3.5 ps lower through the
-model at SS and 1.9 ps at FF. No output reads higher through the model than
-flat, and the lowest reads 2.0 ps below it at SS and 1.2 ps at FF. Through the
-model, the top reads the outputs lower than the table:
+release 1.2 built in the working build (run 31) it gave MODEL PASS at SS and
+FF. The inputs agree within 0.01 ps, except the hold of ``res_ready``, which
+reads 5.1 ps lower through the model at SS and 2.6 ps at FF, and the hold of
+``leaf_ready``, 0.2 ps lower at both. No output reads higher through the model
+than flat, and the lowest reads 1.9 ps below it at SS and 1.0 ps at FF.
+Through the model, the top reads the outputs lower than the table:
 
-.. list-table:: Output ports through the hand-off model, release 1.1, views of run 28 (ps)
+.. list-table:: Output ports through the hand-off model, release 1.2, views of run 31 (ps)
    :header-rows: 1
    :widths: 22 22 28 28
 
@@ -416,20 +420,20 @@ model, the top reads the outputs lower than the table:
      - Through the model
    * - West outputs
      - setup at SS, tracks filled
-     - +92.5
-     - +84.2 (``scan_out[91]``)
+     - +72.3
+     - +55.6 (``scan_out[8]``)
    * - West outputs
      - hold at FF
-     - +30.7
-     - +20.0 (``res_data[47]``)
+     - +21.0
+     - +14.8 (``res_data[33]``)
    * - East outputs
      - setup at SS, tracks filled
-     - +245.4
-     - +236.8 (``leaf_data[77]``)
+     - +263.3
+     - +247.1 (``leaf_valid``)
    * - East outputs
      - hold at FF
-     - +20.6
-     - +15.3 (``leaf_data[16]``)
+     - +18.9
+     - +12.8 (``leaf_data[34]``)
 
 The figures through the model are the ones that a top sees, with or without
 the model, and the ones to budget against.
