@@ -443,70 +443,83 @@ Hold margin
 
 Hold is repaired at FF to a margin of 8 ps on the routed, extracted block.
 Sign-off can read hold below the flow's extraction, by 1.7 ps on the layout of
-run 07 (run 08), by 0.5 ps on the layout of run 18 and by 0.1 ps on the layout
-of run 26, and flat timing at
-the top can read a block's inside a few ps worse again, through the top's
+run 07 (run 08), by 0.5 ps on the layout of run 18, by 0.1 ps on the layout
+of run 26 and by 0.3 ps on the layout of run 29, and flat timing at the top
+can read a block's inside a few ps worse again, through the top's
 extraction, derates and common-path credit, so the block keeps that much in
 hand.
 
-.. list-table:: Slack inside the block, release 1.1, layout of run 26 and its sign-off (ps)
+.. list-table:: Slack inside the block, release 1.2, layout of run 29 and its record run 31 (ps)
    :header-rows: 1
    :widths: 42 12 12 34
 
    * - Case
      - Slack
-     - Release 1.0
+     - Release 1.1
      - Source
    * - Hold at FF, flow's extraction, tracks empty
+     - +12.0
      - +9.1
-     - +11.2
-     - ``make integration-figures``, ``make handoff`` (run 28)
+     - ``make integration-figures``, ``make handoff`` (run 31)
    * - Hold at FF, flow's extraction, tracks filled
+     - +12.0
      - +9.0
-     - +11.0
-     - ``make reserved-timing`` on the layout of run 26
+     - ``make reserved-timing`` on the layout of run 29
    * - Hold at FF, sign-off
+     - +11.7
      - +9.0
-     - +10.7
-     - sign-off, run 27
+     - sign-off, record run 31
    * - Hold at TT and SS, sign-off
+     - +18.7, +30.9
      - +16.0, +19.0
-     - +17.0, +28.1
-     - sign-off, run 27
+     - sign-off, record run 31
    * - Setup at SS, tracks empty, flow
+     - +32.2
      - +27.6
-     - +32.1
-     - ``make integration-figures``, ``make handoff`` (run 28)
+     - ``make integration-figures``, ``make handoff`` (run 31)
    * - Setup at SS, tracks empty, sign-off
+     - +40.3
      - +38.2
-     - +27.3
-     - sign-off, run 27
+     - sign-off, record run 31
    * - Setup at SS, tracks filled, coupling twice
+     - +21.0
      - +10.8
-     - +26.4
-     - ``make integration-figures``, ``make handoff`` (run 28)
+     - ``make integration-figures``, ``make handoff`` (run 31)
    * - Minimum period in the SS Liberty
+     - 979.0
      - 989.2
-     - 970.3
-     - ``make handoff`` (run 28)
+     - ``make handoff`` (run 31)
 
-The release 1.0 column is the layout of run 18 and its sign-off, kept for
-comparison. The rows from ``make integration-figures`` and ``make handoff`` are
-timed with the hand-off SDC, which has no driving cell. Sign-off and ``make
-reserved-timing`` time the source SDC, with a BUFx4 before each input.
+The release 1.1 column is the layout of run 26 and its sign-off (run 27), kept
+for comparison. The rows from ``make integration-figures`` and ``make
+handoff`` are timed with the hand-off SDC, which has no driving cell. Sign-off
+and ``make reserved-timing`` time the source SDC, with a BUFx4 before each
+input. The record run 31 ran the same timing as the release sign-off, on the
+same layout.
 
-In release 1.1 the worst setup path at SS lies inside the block. On the
-block's own extraction it runs inside lane 2, from ``pop_8[4]`` to ``c_9``, at
-+27.6 ps. With the reserved tracks filled and their coupling counted twice it
-runs from the read-valid register of lane 2's return FIFO to the address of
-ray-store bank 1, at +10.8 ps. Its nets cross the block with 171 of their
-358 um on M7, beside the reserved tracks, and on the block's own extraction the
-same endpoint has +152.6 ps. With the BUFx4 in front, the port path from
-``res_ready`` follows at +42.0 ps on the block's extraction and +28.8 ps with
-the tracks filled (``make margin-report``). ``make reserved-timing`` on the
-layout of run 26 reads +27.6 ps with the tracks empty, +26.3 ps with them
-filled and +10.8 ps with the coupling counted twice. In release 1.0 the last
-case read +20.4 ps, on the ``res_ready`` path.
+In release 1.2 the worst setup path at SS on the block's own extraction runs
+inside the setup stage's reciprocal, from ``carry_q[22]`` of bank 1 to
+``carry_q[24]`` of bank 2, at +32.2 ps (+32.3 ps in ``make reserved-timing``).
+With the reserved tracks filled and their coupling counted twice it runs from
+the read pointer of lane 0's park queue to the ``tmax`` clock gate of table
+slot 62, at +21.0 ps. Its nets cross the block with 48 of their 279 um on M7,
+beside the reserved tracks, and on the block's own extraction the same
+endpoint has +69.3 ps (``make margin-report``). ``make reserved-timing`` on the
+layout of run 29 reads +32.3 ps with the tracks empty, +29.9 ps with them
+filled and +21.0 ps with the coupling counted twice. In release 1.1 the last
+case read +10.8 ps, on a path from lane 2's return FIFO.
+
+With the BUFx4 in front, the port path from ``disp_header[0]`` follows at
++21.1 ps with the coupling counted twice (``make reserved-timing``), and it is
+the worst setup path at sign-off, at +40.3 ps on the block's extraction.
+``make margin-report`` reads the same path at +6.6 ps with the coupling counted
+twice and +37.4 ps without. Its session takes another register as the
+reference of the port delays (``g_lane[1].u_lane.recip_4[21]``), which the
+filled clock tree reaches 14.5 ps later than the one of ``make
+reserved-timing``, and the port's slack moves by the same amount. The port
+budgets count from the mean arrival, so the room at this port depends on how
+the top's timing places that mean. The figure through the model (section Port
+timing) does not depend on it.
 
 In a flat run the top reads the block's netlist and SPEF and times the inside
 at FF, where it must see hold of at least 0. It has the margin above only if it
@@ -526,11 +539,11 @@ Scan
 ----
 
 The block has 100 chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the
-west edge. Of the 38,802 flops, 98 chains hold 388 and two hold 389, so a load
-takes 389 shift cycles, 3.89 us at 100 MHz. The kit's scan flop has only an
+west edge. Of the 32,830 flops, 70 chains hold 328 and 30 hold 329, so a load
+takes 329 shift cycles, 3.29 us at 100 MHz. The kit's scan flop has only an
 inverted output, so inside a chain each flop holds the complement of the one
-before it. The two chains of odd length have an inverter before their
-end buffer, so no chain inverts between ``scan_in`` and ``scan_out``. Test
+before it. The 30 chains of odd length have an inverter before their end
+buffer, so no chain inverts between ``scan_in`` and ``scan_out``. Test
 patterns must allow for the alternation inside. The clock-tree stage writes the
 order of each chain, with the inversion at each flop's scan input, into
 ``build/layout/scan_chains.txt``, which is not among the hand-off views.
@@ -539,9 +552,9 @@ order of each chain, with the inversion at each flop's scan input, into
 there. In shift, ``scan_en`` is 1, ``clk`` runs at 100 MHz and each clock gate
 inside is open. The block's shift constraints give each port, ``scan_en`` and
 the scan pins included, 4 ns of the 10 ns cycle from the mean clock arrival,
-with a minimum of 0 and 10 fF on each output. The sign-off of release 1.1
-(run 27) met them at every corner, with at least 5.48 ns of setup slack and
-9.0 ps of hold slack, against 5.48 ns and 10.7 ps in release 1.0.
+with a minimum of 0 and 10 fF on each output. The record run of release 1.2
+(run 31) met them at every corner, with at least 5.48 ns of setup slack and
+11.7 ps of hold slack, against 5.48 ns and 9.0 ps in release 1.1 (run 27).
 Inside, ``scan_en`` drives a tree of BUFx4 cells with at most 40 loads each.
 The hand-off SDC of the ``shift`` mode, ``rtu_shift.sdc``, holds these numbers
 as timed (see Hand-off views).
