@@ -615,16 +615,24 @@ reads both values. There is no typical Liberty.
 the commit that the views were built from, with a note if the working tree had
 local changes, the run, and the sha256 of each of the nine views.
 
+The views of release 1.2 are those of run 33. ``make handoff RUN=33`` builds
+them in the fresh clone of the release whose ``make signoff`` is the release
+sign-off (RTU runs, runs 32 and 33), from the layout of run 29, trial f, and
+its manifest names the release commit and run 33. They hold both SDC modes,
+and each Liberty's clock-to-output tables are moved to the safe side of the
+flat block's arrivals, as since run 24. The figures that these notes take from
+views were read from the views that ``make handoff RUN=31`` built from the
+same layout in the working build, at commit c2b5412. On those the hand-off
+check passed all 37 of its checks, among them the four on the ``func`` and
+``shift`` SDC files, and ``make handoff-model-check`` gave MODEL PASS at SS and
+FF, with no port more than 0.01 ps above flat timing (section Port timing).
+
 Release 1.1 is commit e5358f5. Its views were built by ``make handoff RUN=28``
 in the fresh clone of that commit whose ``make signoff`` gave SIGNOFF PASS with
 the release bars (RTU runs, runs 27 and 28), and the manifest names e5358f5
-and run 28 with no note of local changes. They hold both SDC modes. The
-hand-off check passed all 37 of its checks, among them the four on the
-``func`` and ``shift`` SDC files, and ``make handoff-check-bad`` refused each
-of its seven broken views. Each Liberty's clock-to-output tables are moved to
-the safe side of the flat block's arrivals, as since run 24, and ``make
-handoff-model-check`` gave MODEL PASS at SS and FF on these views, with no port
-more than 0.01 ps above flat timing (section Port timing).
+and run 28 with no note of local changes. The hand-off check passed all 37 of
+its checks, ``make handoff-check-bad`` refused each of its seven broken views,
+and ``make handoff-model-check`` gave MODEL PASS at SS and FF.
 
 Release 1.0 is commit 1d8641d, whose ``make signoff`` in run 18 gave SIGNOFF
 PASS and whose release sign-off, with nothing allowed open, passed too (RTU
@@ -645,20 +653,23 @@ handed in as the ``shift`` one (RTU runs, run 22).
 Open items
 ----------
 
-The sign-off of release 1.1 (run 27) passed with the release bars, so no
-check of sign-off is open. ``signoff/pending`` holds two targets of the
-project's own, which the block is handed over with rather than closed. In
-release 1.0 it held one, ``layout_cells``.
+The record run of release 1.2 (run 31) passed its bench, size, placement,
+routing, power and slack checks on the layout of run 29. Whether a check of
+sign-off stays open is decided by the release sign-off (run 32).
+``signoff/pending`` holds one target of the project's own,
+``global_route_reserve``, which the block is handed over with rather than
+closed. In release 1.1 it held two, ``layout_cells`` and
+``global_route_reserve``.
 
-Global routing of run 26 ends with 71 gcell edges over the reserved capacity,
-65 of them horizontal, most beside node banks 1 and 3 and west of the cluster
-(see the congestion map in the RTU specification, section Floorplan). The
-router's log reports free tracks on every edge over its adjusted capacity, and
-detailed routing ends with no violation. In release 1.0 global routing of run
-18 ended with none, after run 11 had ended with 64. The reserve is a margin of
-the block's own routing and changes no view, no pin and no figure above.
+Global routing of run 29 (trial f) ends with 18 gcell edges over the reserved
+capacity, all horizontal, eleven near x = 99 um, six near x = 29 um and one at
+x = 82.7 um, all between y = 100 and 117 um. The router's log reports free
+tracks on every edge over its adjusted capacity, and detailed routing ends with
+no violation. Global routing of run 26 (release 1.1) ended with 71. The reserve
+is a margin of the block's own routing and changes no view, no pin and no
+figure above.
 
-.. list-table:: Open items, release 1.1, layout of run 26
+.. list-table:: Open items, release 1.2, layout of run 29
    :header-rows: 1
    :widths: 18 42 40
 
@@ -666,19 +677,27 @@ the block's own routing and changes no view, no pin and no figure above.
      - What it is
      - For integration
    * - Placed size
-     - 109,540 placed cells on the layout of run 26 (38,802 scan flops, 4,181
-       clock-tree buffers and 8,175 hold buffers) against the specification's
-       limit of 100,000. Release 1.0 placed 117,581. The synthesized netlist
-       has 91,100 cells, and the RTU specification, section Size, gives the
-       storage that the rest is made of.
-     - Nothing changes in the outline, the pins or the views. The cells are in
-       the power, IR and timing figures above, so the top budgets them as
-       given.
+     - Closed. 99,966 placed cells on the layout of run 29 (32,830 scan flops,
+       4,056 clock-tree buffers and 3,940 hold buffers), 34 under the
+       specification's limit of 100,000. Release 1.1 placed 109,540. Trials
+       of the same RTL differed by 500 cells (RTU runs, run 29), so a later
+       change to the netlist or the flow can take the count over the limit
+       again.
+     - Nothing changes in the outline, the pins or the views.
    * - Global route reserve
-     - 71 gcell edges over the reserved capacity after global routing of run
-       26, none after detailed routing.
+     - 18 gcell edges over the reserved capacity after global routing of run
+       29, none after detailed routing. Listed in ``signoff/pending``.
      - None. The block's M7 reservation and abstract are checked on the
        routed layout, not on global routing.
+   * - Top flat timing
+     - A shader core with copies of the block was not timed flat.
+     - See Not run.
+   * - Power and IR drop
+     - Power is the record run's estimate on the workload at TT (section
+       Power). The IR drop of release 1.2 comes from its release sign-off
+       (run 32).
+     - Budget IR against the block's share of 3% per rail, not against the
+       figures in section Power.
 
 Not run
 -------
@@ -687,7 +706,7 @@ These were not run, and the figures above don't cover them:
 
 * Flat timing of a shader core with copies of the block inside. Only one copy
   was timed, flat and through its model, with ideal wires at its ports (runs
-  21 and 28).
+  21, 28 and 31).
 * Timing with the top's real bus wires. Only the model of a minimum-width wire
   on each reserved track was timed.
 * Scan capture, at speed or slow. The scan simulation of the final netlist
@@ -708,22 +727,24 @@ with the abstract. ``make integration-figures`` times the final layout once for
 each corner, SS twice, and writes the clock, port and hold figures into
 ``build/integration/``. Power and IR drop come from sign-off. After a new
 layout, the tables whose caption names a release and a run are the ones to
-bring up to date. For release 1.1, ``make doc-pins``, ``make doc-pins-bad``,
-``make integration-figures`` and ``make margin-report`` were run on the layout
-of run 26 and the views of run 28, and ``make doc-floorplan-pictures`` and
-``make doc-picture`` drew the pictures of the specification and the README
-from that layout.
+bring up to date. For release 1.2, ``make doc-pins``, ``make
+integration-figures``, ``make reserved-timing``, ``make hold-classes`` and
+``make handoff-model-check`` were run on the layout of run 29 and the views of
+run 31 in the working build. ``make doc-pins-bad``, ``make margin-report`` and
+the routed M7 check with its MY mirror (the steps of ``make
+layout-check-routed``) read the same layout and views and wrote their reports
+elsewhere. The pin list came out the same when it was written again.
 
 Pin list
 --------
 
-The list belongs to release 1.1. It is written by ``make doc-pins`` from the
-routed DEF of run 26, the one that the hand-off views of run 28 were checked
+The list belongs to release 1.2. It is written by ``make doc-pins`` from the
+routed DEF of run 29, the one that the hand-off views of run 31 were checked
 against, and it agrees with their abstract. Each edge carries the same pins as
-in release 1.0 (layout of run 18), and ``clk`` and ``rst_n`` kept their
-positions, but most other pins sit elsewhere along their edge. The dispatcher
-and result ports now span 78.7 to 157.7 um, where they spanned 90.9 to
-156.5 um, so routes
-planned on the list of release 1.0 need to be checked again.
+in release 1.1 (layout of run 26), but the die is lower and every pin sits
+elsewhere along its edge. ``clk`` and ``rst_n`` are at 112.3 and 112.5 um,
+where they were at 115.5 and 115.7 um. The dispatcher and result ports now span
+64.0 to 154.2 um, where they spanned 78.7 to 157.7 um, so routes planned on the
+list of release 1.1 need to be checked again.
 
 .. include:: pins.rst
