@@ -275,17 +275,17 @@ flops' means of the first row. In release 1.1 it added 5.5, 4.0 and 3.2 ps.
 The means are those of the sign-off timing of the record run, read as in
 release 1.1. The sign-off of release 1.1 read a clock skew of 72.2 ps and a
 port skew of 18.5 ps, with the intake's second entry taken as its listed
-offset, and a clock-pin slew of 29.6 ps at TT (release 1.1, run 27). Release
-1.2 has these three from its release sign-off (run 32).
+offset, and a clock-pin slew of 29.6 ps at TT (release 1.1, run 27). The
+release sign-off of release 1.2 (run 32) measures these three again.
 
 The skew over the flops is about two thirds of release 1.1's at SS and half of
 it at FF. The layout of run 26 read 73.6 ps at SS with the tracks empty,
 62.0 ps at TT and 57.2 ps at FF, with a mean of 332.0 ps at SS. Both ends came
 in. At SS the earliest flop is now 28.8 ps ahead of the mean, against 40.4 ps,
 and the latest 18.0 ps after it, against 33.2 ps, and the mean itself is
-42.7 ps shorter. The SRAMs spread wider than before, from the ray-store bank 3
-gate 77.2 ps ahead of the mean to the stack bank 0 gate 11.2 ps after it at
-SS. The port figures below are timed on this tree, and the top balances
+42.7 ps shorter. The SRAMs spread wider than before, from the clock pin of
+ray-store bank 3, 77.2 ps ahead of the mean at SS, to that of stack bank 0,
+11.2 ps after it. The port figures below are timed on this tree, and the top balances
 against the mean as before.
 
 Reset
