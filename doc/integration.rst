@@ -3,31 +3,32 @@ RTU integration notes
 
 The RTU is the kd-tree traversal unit of one shader core. It is a flat ASAP7
 block with ten SRAM macros, one clock and a synchronous reset, hardened once and
-placed 48 times in the GPU. Its outline was frozen again with the RTL of
-release 1.1 at 277.280 x 231.120 um (RTU specification, section RTL freeze).
-Release 1.0 was 277.472 um wide. The ports and what they do are defined in the
-RTU interface. These notes are for whoever places and times the copies in the
-shader cores.
+placed 48 times in the GPU. In release 1.2 each lane keeps the contexts of
+its rays in one store, and the outline was derived again by the width rule at
+269.600 x 224.640 um (RTU runs, run 29). Release 1.1 was 277.280 x 231.120 um.
+The ports and what they do are defined in the RTU interface. These notes are
+for whoever places and times the copies in the shader cores.
 
-The figures here belong to release 1.1. They come from its final layout
-(run 26), the sign-off of that layout (run 27) and its hand-off views (run 28),
-all in the RTU runs. Figures that a new layout can move stand only in the
-tables whose caption names a release and a run, and in the generated pin list.
-Where a figure of release 1.0 (layout of run 18) is kept for comparison, it is
-labelled so. Everything else here follows from the frozen outline and the
-specification.
+The figures here belong to release 1.2. They come from its final layout (run
+29, trial f), the record run of sign-off on that layout (run 31), the release
+sign-off from a fresh clone (run 32) and the hand-off views of the release
+(run 33), all in the RTU runs. Figures that a new layout can move stand only in
+the tables whose caption names a release and a run, and in the generated pin
+list. Where a figure of release 1.1 (layout of run 26) is kept for comparison,
+or stands in for one that only the release sign-off measures, it is labelled
+so. Everything else here follows from the outline and the specification.
 
 Outline and placement
 ---------------------
 
-The outline below is that of release 1.1, read from the routed DEF of run 26.
+The outline below is that of release 1.2, read from the routed DEF of run 29.
 
 =====================  ==========================================================
 Item                   Value
 =====================  ==========================================================
-Die                    277.280 x 231.120 um, the width 0.032 + 0.192 n um with
-                       n = 1,444 and the height 856 rows of 0.270 um
-Core                   272.916 x 226.800 um, 2.16 um inside the die
+Die                    269.600 x 224.640 um, the width 0.032 + 0.192 n um with
+                       n = 1,404 and the height 832 rows of 0.270 um
+Core                   265.248 x 220.320 um, 816 rows, 2.16 um inside the die
 Layers                 M1 to M7. Nothing on M8 or M9, which carry the top's power
 Signal pins            723, on M4, on the west and east edges only
 Power pins             VDD and VSS straps on M7 over the core's height
@@ -37,9 +38,9 @@ Orientations           R0 and MY
 A copy is placed in R0 or MY. The check that keeps the block's shapes off the
 reserved M7 tracks runs on the routed layout and on its MY mirror (``make
 layout-check-routed``), so these are the two orientations we stand behind.
-It passed on the layout of run 26 and on its MY mirror, and the hand-off check
-of run 28 finds no shape of the abstract on or beside a reserved track, as in
-release 1.0 for runs 18 and 19. MX and R180 would keep the reservation, since they
+It passed on the layout of run 29 and on its MY mirror, and the hand-off check
+of run 31 finds no shape of the abstract on or beside a reserved track, as in
+release 1.1 for runs 26 and 28. MX and R180 would keep the reservation, since they
 move nothing in x, but they turn the block against the phase of the top's M8
 straps that its IR analysis assumes (see Power), and nothing was checked in
 them. A rotation by 90 degrees would turn the block's M7 horizontal.
@@ -52,12 +53,14 @@ x = 0.192 m puts its track k on the top's track 3m + k. MY maps track k to
 x puts it on track 3m + 3n - k. Either way a block track is reserved where the top's
 track at the same x is a bus track.
 
-Because the die is 0.032 um wider than 1,444 steps of 0.192 um, two copies side
-by side can't abut. The left edge of the next copy is at least 1,445 x 0.192 =
-277.440 um further on, which leaves a gap of 0.160 um with two of the top's free
-M7 tracks in it. A floorplan drawn for release 1.0 had its copies 1,446 steps
-apart (277.632 um). That pitch still fits, with a gap of 0.352 um, and keeps
-every copy on the bus grid.
+Because the die is 0.032 um wider than 1,404 steps of 0.192 um, two copies side
+by side can't abut. The left edge of the next copy is at least 1,405 x 0.192 =
+269.760 um further on, which leaves a gap of 0.160 um with two of the top's free
+M7 tracks in it. A floorplan drawn for an earlier release still fits, since
+any whole number of steps keeps a copy on the bus grid, but it wastes width.
+The pitch of 1,446 steps (277.632 um) drawn for release 1.0 leaves a gap of
+8.032 um, and the closest pitch of release 1.1, 1,445 steps (277.440 um),
+one of 7.840 um.
 
 In y, a copy is placed so that one of the top's VDD M8 straps runs 3.0 um above
 its bottom edge (see Power). Its signal pins lie on the block's M4 tracks at
@@ -65,7 +68,7 @@ y = 0.012 + 0.048 k um, so the bottom edge must also sit where the top's M4
 tracks run through the pins, or the top's router can't reach them on track.
 With the platform's track offset in both, that is a multiple of 0.048 um.
 Copies stacked in one column keep the M8 phase only at steps of a multiple of
-12.0 um, so the smallest step is 240.0 um, a gap of 8.88 um.
+12.0 um, so the smallest step is 228.0 um, a gap of 3.36 um.
 
 Pins
 ----
@@ -79,31 +82,32 @@ pins of a chain sit side by side, the chains in index order from bottom to top.
 
 In a copy placed MY the west pins face east and the east pins face west, at the
 same y. Section Pin list gives each pin's edge and position and the span of each
-port. Release 1.1 has the same pins on the same edges as release 1.0, and
-``clk`` and ``rst_n`` are where they were, but most other ports moved along
-their edge.
+port. Release 1.2 has the same 723 pins on the same edges as release 1.1, with
+``clk`` and ``rst_n`` still side by side in the middle of the west edge, but
+the die is 6.48 um lower and no pin kept its position.
 
 M7 reservation
 --------------
 
 The block's M7 tracks lie at x = 0.016 + 0.064 k um from its left edge. Those
 with k divisible by 3 are reserved over the whole height of the die and carry no
-block shape after routing. On the outline of release 1.1 (n = 1,444) that
+block shape after routing. On the outline of release 1.2 (n = 1,404) that
 gives:
 
 =============================  ===================================================
-Tracks over the die            3n + 1 = 4,333, from k = 0 to k = 4,332
-Reserved tracks                n + 1 = 1,445, one every 0.192 um
+Tracks over the die            3n + 1 = 4,213, from k = 0 to k = 4,212
+Reserved tracks                n + 1 = 1,405, one every 0.192 um
 First reserved track           x = 0.016 um, its wire touching the left edge
-Last reserved track            x = 277.264 um, its wire touching the right edge
-Free tracks, the block's       2,888
+Last reserved track            x = 0.016 + 0.192 x 1,404 = 269.584 um, its wire
+                               touching the right edge
+Free tracks, the block's       2,808
 =============================  ===================================================
 
 These counts were read from the release, not only derived. The routed DEF of
-run 26 has 4,333 M7 tracks and a blockage on each of the 1,445 reserved ones.
-The abstract of run 28 leaves those 1,445 tracks open and covers the other
-2,888 with its 1,852 M7 obstructions and the 204 supply straps. Release 1.0
-(n = 1,445) had 1,446 reserved tracks of 4,336.
+run 29 has 4,213 M7 tracks and a blockage on each of the 1,405 reserved ones.
+The abstract of run 31 leaves those 1,405 tracks open and covers the other
+2,808 with its 1,800 M7 obstructions, which also lie under the 198 supply
+straps. Release 1.1 (n = 1,444) had 1,445 reserved tracks of 4,333.
 
 The top may route on the reserved tracks with minimum-width wires (0.032 um), of
 any length and switching freely, together with its vias up to M8. The
@@ -158,27 +162,33 @@ typical corner's 0.70 V), from the feed points down to the cells, with 1.2 mW
 for each of the ten macros on top of the cells' power (RTU specification,
 section Layers and power). The drop in the top's M8 and M9 grid, from its
 supply to the feed points, comes on top of it. The top must therefore keep its
-grid's drop within the chip's limit less 3%. The layout measures far below its
-share, but a redone layout only has to stay under 3%, so the top should budget
-against that and not against the figure below.
+grid's drop within the chip's limit less 3%. The layouts so far measure far
+below that share, but a redone layout only has to stay under 3%, so the top
+should budget against that and not against the figures below.
 
-.. list-table:: Power and IR drop, release 1.1, sign-off of run 27
+.. list-table:: Power and IR drop, release 1.2, record run 31 (IR drop of release 1.1, run 27)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Power on the workload (TT, ``func``, 1.0 GHz)
-     - 69.6 mW, of which 28.7 mW in the ten SRAMs, 11.4 mW in the clock
-       network and 1.5 mW leakage (release 1.0: 70.1 mW)
+     - 69.4 mW, of which 28.7 mW in the ten SRAMs, 10.8 mW in the clock
+       network and 1.5 mW leakage (release 1.1: 69.6 mW)
    * - 48 copies on the workload
-     - 3.34 W
+     - 3.33 W
    * - Current per rail at 0.70 V
-     - 99 mA, about 0.051 mA for each of the 1,938 feed points
+     - 99 mA, about 0.053 mA for each of the 1,881 VDD feed points and
+       0.056 mA for each of the 1,782 VSS ones
    * - Static IR drop, VDD
-     - 0.31% (2.18 mV), release 1.0: 0.26% (1.81 mV)
+     - release 1.1, run 27: 0.31% (2.18 mV)
    * - Static IR drop, VSS
-     - 0.28% (1.95 mV), release 1.0: 0.28% (1.94 mV)
+     - release 1.1, run 27: 0.28% (1.95 mV)
+
+The straps of release 1.2 end below y = 225.0 um, so each VSS strap has one
+feed point fewer than each VDD strap. The IR drop of release 1.2 is measured
+by its release sign-off (run 32), so the two rows above still hold the figures
+of release 1.1.
 
 The workload is the testbench's ``workload`` run (RTU specification, section
 Verification), with activity from a simulation without cell delays, so glitch
@@ -191,14 +201,16 @@ Clock
 
 The block has one clock, ``clk``, which enters on M4 in the middle of the west
 edge, beside ``rst_n``. There are no generated or asynchronous clocks. The tree
-inside drives the 38,802 flops and the ten SRAM clock pins through 510 logic
-clock gates and ten SRAM gates, from a BUFx16f root (RTU specification,
-section Clocking and reset). Since release 1.1 each SRAM gate, and each gate
-whose registers mostly capture input ports, hangs on the branch that leaves the
-least hold to repair at FF. The SRAMs are therefore clocked ahead of the flops'
-mean, and the registers of the intake's second entry, which take
-``disp_data`` and ``disp_header``, about 40 ps ahead of it at SS. Sign-off
-lists them as clocked apart for pin timing.
+inside drives the 32,830 flops and the ten SRAM clock pins through 566 logic
+clock gates and ten SRAM gates, with 4,056 buffers from a BUFx16f root (RTU
+specification, section Clocking and reset). Since release 1.2 the eleven
+stages of a lane share one gate. As in release 1.1, each SRAM gate, and each
+gate whose registers mostly capture input ports, hangs on the branch that
+leaves the least hold to repair at FF. Eight of the ten SRAMs are therefore
+clocked ahead of the flops' mean, and the registers of the intake's second
+entry, which take ``disp_data`` and ``disp_header``, 24 to 28 ps ahead of it
+at SS at sign-off (run 31), where release 1.1 had about 40 ps. Sign-off lists
+them as clocked apart for pin timing.
 
 The port budgets count from the mean clock arrival at the block's flops, so that
 mean is what the top balances against. Its tree must reach the ``clk`` pin of
@@ -210,7 +222,7 @@ top tree that scales otherwise sees the difference as skew against the copy.
 That skew comes out of the room at the ports (see Port timing) and out of their
 hold slack at FF (see Hold margin).
 
-.. list-table:: Clock insertion at ``clk``, release 1.1, layout of run 26 (ps)
+.. list-table:: Clock insertion at ``clk``, release 1.2, layout of run 29 (ps)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -220,35 +232,35 @@ hold slack at FF (see Hold margin).
      - TT
      - FF
    * - Flops, min / mean / max
-     - 291.6 / 332.0 / 365.2
-     - 301.9 / 341.2 / 389.3
-     - 215.0 / 249.1 / 277.0
-     - 171.2 / 202.4 / 228.3
+     - 260.5 / 289.3 / 307.3
+     - 271.3 / 298.8 / 322.7
+     - 198.6 / 218.1 / 233.1
+     - 164.3 / 178.0 / 191.7
    * - Skew over the flops
-     - 73.6
-     - 87.4
-     - 62.0
-     - 57.2
+     - 46.9
+     - 51.5
+     - 34.4
+     - 27.5
    * - SRAM clock pins, from the flops' mean
-     - -61.3 to -0.8
-     - -67.6 to -3.4
-     - -45.3 to -0.8
-     - -36.2 to -1.4
-   * - Port flops (987), from the flops' mean
-     - -40.4 to +18.4
-     - -39.4 to +22.9
-     - -34.1 to +18.4
-     - -31.2 to +18.2
-   * - Liberty clock-tree path, min to max, run 28
+     - -77.2 to +11.2
+     - -84.2 to +20.2
+     - -57.6 to +6.5
+     - -46.5 to +2.8
+   * - Port flops (988), from the flops' mean
+     - -28.9 to +17.7
+     - -27.5 to +23.4
+     - -19.5 to +14.9
+     - -13.8 to +13.5
+   * - Liberty clock-tree path, min to max, run 31
      -
-     - 269.0 to 396.5
+     - 208.7 to 338.1
      -
-     - 163.6 to 232.7
-   * - Mean at sign-off, BUFx4 before ``clk``, run 27
-     - 337.5
+     - 129.1 to 204.9
+   * - Mean at sign-off, BUFx4 before ``clk``, run 31
+     - 313.0
      -
-     - 253.1
-     - 205.6
+     - 232.6
+     - 187.5
 
 The first four rows come from ``make integration-figures``, at a sharp edge on
 ``clk`` as in the hand-off SDC. An arrival is taken midway between the early and
@@ -258,16 +270,23 @@ SS Liberty, with the coupling counted twice on the clock nets too, so its skew
 overstates the real one. The Liberty row is read off the hand-off Liberty files
 at their first transition index (0 ps), and it is derated. Sign-off puts a BUFx4
 in front of each input, ``clk`` included, and its means show how much a slower
-edge at ``clk`` adds: 5.5 ps at SS, 4.0 ps at TT and 3.2 ps at FF over the
-flops' means of the first row. Sign-off reads a clock skew of 72.2 ps and a
+edge at ``clk`` adds: 23.7 ps at SS, 14.5 ps at TT and 9.5 ps at FF over the
+flops' means of the first row. In release 1.1 it added 5.5, 4.0 and 3.2 ps.
+The means are those of the sign-off timing of the record run, read as in
+release 1.1. The sign-off of release 1.1 read a clock skew of 72.2 ps and a
 port skew of 18.5 ps, with the intake's second entry taken as its listed
-offset, and a clock-pin slew of 29.6 ps at TT (run 27).
+offset, and a clock-pin slew of 29.6 ps at TT (release 1.1, run 27). The
+release sign-off of release 1.2 (run 32) measures these three again.
 
-The skew over the flops is more than twice that of release 1.0, whose layout
-of run 18 read 29.8 ps at SS with the tracks empty, 23.8 ps at TT and 23.1 ps at
-FF, with a mean of 297.7 ps at SS. Most of the growth is at the early end, where
-the registers on the moved gates sit. The port figures below are timed on this
-tree, and the top balances against the mean as before.
+The skew over the flops is about two thirds of release 1.1's at SS and half of
+it at FF. The layout of run 26 read 73.6 ps at SS with the tracks empty,
+62.0 ps at TT and 57.2 ps at FF, with a mean of 332.0 ps at SS. Both ends came
+in. At SS the earliest flop is now 28.8 ps ahead of the mean, against 40.4 ps,
+and the latest 18.0 ps after it, against 33.2 ps, and the mean itself is
+42.7 ps shorter. The SRAMs spread wider than before, from the clock pin of
+ray-store bank 3, 77.2 ps ahead of the mean at SS, to that of stack bank 0,
+11.2 ps after it. The port figures below are timed on this tree, and the top balances
+against the mean as before.
 
 Reset
 -----
@@ -320,13 +339,13 @@ arcs already include the block's derates (5%, and 10% on the SRAMs), while the
 clock-to-output arcs are nominal and take the top's derate. A clock-to-output
 table keeps only a few load points, and behind a long output wire the delay
 bends between them, so each table is moved to the safe side of the flat
-block's arrivals at port loads from 0 to 45 fF (by at most 1.7 ps at SS and
-1.5 ps at FF in the views of run 28). The table gives, for
+block's arrivals at port loads from 0 to 45 fF (by at most 1.5 ps at SS and
+1.6 ps at FF in the views of run 31). The table gives, for
 each group of ports, how much room is left beyond the budget, timed with the
 hand-off SDC. The SS column with the reserved tracks filled is the
 case that the SS Liberty holds.
 
-.. list-table:: Port timing, ``make integration-figures``, release 1.1, layout of run 26 (ps)
+.. list-table:: Port timing, ``make integration-figures``, release 1.2, layout of run 29 (ps)
    :header-rows: 1
    :widths: 14 8 22 12 22 22
 
@@ -338,41 +357,44 @@ case that the SS Liberty holds.
      - Latest arc at SS, tracks filled, derated
    * - West inputs
      - 450
-     - +40.3 (``res_ready``)
-     - +53.4
-     - +11.1 (``disp_data[114]``)
-     - setup 119.8
+     - +30.6 (``disp_header[0]``)
+     - +48.4
+     - +19.4 (``scan_in[89]``)
+     - setup 171.3
    * - West outputs
      - 450
-     - +92.5 (``scan_out[91]``)
-     - +126.9
-     - +30.7 (``res_data[47]``)
-     - 747.2 after the edge
+     - +72.3 (``scan_out[8]``)
+     - +102.0
+     - +21.0 (``res_data[33]``)
+     - 734.9 after the edge
    * - East inputs
      - 350
-     - +117.0 (``leaf_ready``)
-     - +127.9
-     - +26.3 (``hit_valid``)
-     - setup 143.0
+     - +124.6 (``leaf_ready``)
+     - +138.3
+     - +21.0 (``hit_data[38]``)
+     - setup 177.3
    * - East outputs
      - 350
-     - +245.4 (``leaf_data[77]``)
-     - +263.9
-     - +20.6 (``leaf_data[16]``)
-     - 694.3 after the edge
+     - +263.3 (``leaf_valid``)
+     - +267.3
+     - +18.9 (``leaf_data[34]``)
+     - 643.8 after the edge
 
 Outputs are loaded as in the budgets, 10 fF on the west edge and 4 fF on the
 east edge. ``leaf_data[127:111]`` and ``res_data[63:62]`` are tied to 0 by the
 interface and have no arc, and ``scan_en`` has none either, because ``func``
 holds it at 0.
 
-On the layout of run 26 the west inputs still have the least room, and their
-worst setup path still runs from ``res_ready`` to the enable of the intake's
-ready clock gate. Unlike in release 1.0 it is no longer the worst setup path
-of the block, which now lies inside (see Hold margin). With the tracks filled,
-every group has more setup room at SS than on the layout of run 18 (release
-1.0), whose west inputs read +26.4 ps. Hold at FF has less room at the west
-inputs, +11.1 ps against +15.0 ps, and more at the other groups.
+On the layout of run 29 the west inputs still have the least room. Their
+worst setup path still ends at the enable of the intake's ready clock gate, but
+it now starts at ``disp_header[0]`` and no longer at ``res_ready``. In the
+flow's timing the worst setup path of the block lies inside (see Hold margin),
+while at sign-off, with the BUFx4 in front, this port path is the worst. With
+the tracks filled, the west ports have less setup room at SS than on the
+layout of run 26 (release 1.1), the inputs +30.6 ps against +40.3 ps and the
+outputs +72.3 ps against +92.5 ps, and the east ports have more. Hold at FF
+has more room at the west inputs, +19.4 ps against +11.1 ps, and less at the
+other groups, none below +18.9 ps.
 
 The table times the block flat with the hand-off SDC, whose budgets count from
 a flop inside the block, so an output's figure takes credit for the clock path
@@ -381,13 +403,14 @@ and gets no such credit. ``make handoff-model-check`` times every port once
 flat without that credit and once through the Liberty model and abstract in a
 top that holds one copy, with the block's derate of 5% put on the model's
 clock-to-output arcs as the top's (RTU runs, runs 21 and 24). On the views of
-release 1.1 (run 28) it gave MODEL PASS at SS and FF. The inputs agree within
-0.6 ps, except the hold of ``disp_valid``, which reads 3.5 ps lower through the
-model at SS and 1.9 ps at FF. No output reads higher through the model than
-flat, and the lowest reads 2.0 ps below it at SS and 1.2 ps at FF. Through the
-model, the top reads the outputs lower than the table:
+release 1.2 built in the working build (run 31) it gave MODEL PASS at SS and
+FF. The inputs agree within 0.01 ps, except the hold of ``res_ready``, which
+reads 5.1 ps lower through the model at SS and 2.6 ps at FF, and the hold of
+``leaf_ready``, 0.2 ps lower at both. No output reads higher through the model
+than flat, and the lowest reads 1.9 ps below it at SS and 1.0 ps at FF.
+Through the model, the top reads the outputs lower than the table:
 
-.. list-table:: Output ports through the hand-off model, release 1.1, views of run 28 (ps)
+.. list-table:: Output ports through the hand-off model, release 1.2, views of run 31 (ps)
    :header-rows: 1
    :widths: 22 22 28 28
 
@@ -397,20 +420,20 @@ model, the top reads the outputs lower than the table:
      - Through the model
    * - West outputs
      - setup at SS, tracks filled
-     - +92.5
-     - +84.2 (``scan_out[91]``)
+     - +72.3
+     - +55.6 (``scan_out[8]``)
    * - West outputs
      - hold at FF
-     - +30.7
-     - +20.0 (``res_data[47]``)
+     - +21.0
+     - +14.8 (``res_data[33]``)
    * - East outputs
      - setup at SS, tracks filled
-     - +245.4
-     - +236.8 (``leaf_data[77]``)
+     - +263.3
+     - +247.1 (``leaf_valid``)
    * - East outputs
      - hold at FF
-     - +20.6
-     - +15.3 (``leaf_data[16]``)
+     - +18.9
+     - +12.8 (``leaf_data[34]``)
 
 The figures through the model are the ones that a top sees, with or without
 the model, and the ones to budget against.
@@ -420,70 +443,83 @@ Hold margin
 
 Hold is repaired at FF to a margin of 8 ps on the routed, extracted block.
 Sign-off can read hold below the flow's extraction, by 1.7 ps on the layout of
-run 07 (run 08), by 0.5 ps on the layout of run 18 and by 0.1 ps on the layout
-of run 26, and flat timing at
-the top can read a block's inside a few ps worse again, through the top's
+run 07 (run 08), by 0.5 ps on the layout of run 18, by 0.1 ps on the layout
+of run 26 and by 0.3 ps on the layout of run 29, and flat timing at the top
+can read a block's inside a few ps worse again, through the top's
 extraction, derates and common-path credit, so the block keeps that much in
 hand.
 
-.. list-table:: Slack inside the block, release 1.1, layout of run 26 and its sign-off (ps)
+.. list-table:: Slack inside the block, release 1.2, layout of run 29 and its record run 31 (ps)
    :header-rows: 1
    :widths: 42 12 12 34
 
    * - Case
      - Slack
-     - Release 1.0
+     - Release 1.1
      - Source
    * - Hold at FF, flow's extraction, tracks empty
+     - +12.0
      - +9.1
-     - +11.2
-     - ``make integration-figures``, ``make handoff`` (run 28)
+     - ``make integration-figures``, ``make handoff`` (run 31)
    * - Hold at FF, flow's extraction, tracks filled
+     - +12.0
      - +9.0
-     - +11.0
-     - ``make reserved-timing`` on the layout of run 26
+     - ``make reserved-timing`` on the layout of run 29
    * - Hold at FF, sign-off
+     - +11.7
      - +9.0
-     - +10.7
-     - sign-off, run 27
+     - sign-off, record run 31
    * - Hold at TT and SS, sign-off
+     - +18.7, +30.9
      - +16.0, +19.0
-     - +17.0, +28.1
-     - sign-off, run 27
+     - sign-off, record run 31
    * - Setup at SS, tracks empty, flow
+     - +32.2
      - +27.6
-     - +32.1
-     - ``make integration-figures``, ``make handoff`` (run 28)
+     - ``make integration-figures``, ``make handoff`` (run 31)
    * - Setup at SS, tracks empty, sign-off
+     - +40.3
      - +38.2
-     - +27.3
-     - sign-off, run 27
+     - sign-off, record run 31
    * - Setup at SS, tracks filled, coupling twice
+     - +21.0
      - +10.8
-     - +26.4
-     - ``make integration-figures``, ``make handoff`` (run 28)
+     - ``make integration-figures``, ``make handoff`` (run 31)
    * - Minimum period in the SS Liberty
+     - 979.0
      - 989.2
-     - 970.3
-     - ``make handoff`` (run 28)
+     - ``make handoff`` (run 31)
 
-The release 1.0 column is the layout of run 18 and its sign-off, kept for
-comparison. The rows from ``make integration-figures`` and ``make handoff`` are
-timed with the hand-off SDC, which has no driving cell. Sign-off and ``make
-reserved-timing`` time the source SDC, with a BUFx4 before each input.
+The release 1.1 column is the layout of run 26 and its sign-off (run 27), kept
+for comparison. The rows from ``make integration-figures`` and ``make
+handoff`` are timed with the hand-off SDC, which has no driving cell. Sign-off
+and ``make reserved-timing`` time the source SDC, with a BUFx4 before each
+input. The record run 31 ran the same timing as the release sign-off, on the
+same layout.
 
-In release 1.1 the worst setup path at SS lies inside the block. On the
-block's own extraction it runs inside lane 2, from ``pop_8[4]`` to ``c_9``, at
-+27.6 ps. With the reserved tracks filled and their coupling counted twice it
-runs from the read-valid register of lane 2's return FIFO to the address of
-ray-store bank 1, at +10.8 ps. Its nets cross the block with 171 of their
-358 um on M7, beside the reserved tracks, and on the block's own extraction the
-same endpoint has +152.6 ps. With the BUFx4 in front, the port path from
-``res_ready`` follows at +42.0 ps on the block's extraction and +28.8 ps with
-the tracks filled (``make margin-report``). ``make reserved-timing`` on the
-layout of run 26 reads +27.6 ps with the tracks empty, +26.3 ps with them
-filled and +10.8 ps with the coupling counted twice. In release 1.0 the last
-case read +20.4 ps, on the ``res_ready`` path.
+In release 1.2 the worst setup path at SS on the block's own extraction runs
+inside the setup stage's reciprocal, from ``carry_q[22]`` of bank 1 to
+``carry_q[24]`` of bank 2, at +32.2 ps (+32.3 ps in ``make reserved-timing``).
+With the reserved tracks filled and their coupling counted twice it runs from
+the read pointer of lane 0's park queue to the ``tmax`` clock gate of table
+slot 62, at +21.0 ps. Its nets cross the block with 48 of their 279 um on M7,
+beside the reserved tracks, and on the block's own extraction the same
+endpoint has +69.3 ps (``make margin-report``). ``make reserved-timing`` on the
+layout of run 29 reads +32.3 ps with the tracks empty, +29.9 ps with them
+filled and +21.0 ps with the coupling counted twice. In release 1.1 the last
+case read +10.8 ps, on a path from lane 2's return FIFO.
+
+With the BUFx4 in front, the port path from ``disp_header[0]`` follows at
++21.1 ps with the coupling counted twice (``make reserved-timing``), and it is
+the worst setup path at sign-off, at +40.3 ps on the block's extraction.
+``make margin-report`` reads the same path at +6.6 ps with the coupling counted
+twice and +37.4 ps without. Its session takes another register as the
+reference of the port delays (``g_lane[1].u_lane.recip_4[21]``), which the
+filled clock tree reaches 14.5 ps later than the one of ``make
+reserved-timing``, and the port's slack moves by the same amount. The port
+budgets count from the mean arrival, so the room at this port depends on how
+the top's timing places that mean. The figure through the model (section Port
+timing) does not depend on it.
 
 In a flat run the top reads the block's netlist and SPEF and times the inside
 at FF, where it must see hold of at least 0. It has the margin above only if it
@@ -503,11 +539,11 @@ Scan
 ----
 
 The block has 100 chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the
-west edge. Of the 38,802 flops, 98 chains hold 388 and two hold 389, so a load
-takes 389 shift cycles, 3.89 us at 100 MHz. The kit's scan flop has only an
+west edge. Of the 32,830 flops, 70 chains hold 328 and 30 hold 329, so a load
+takes 329 shift cycles, 3.29 us at 100 MHz. The kit's scan flop has only an
 inverted output, so inside a chain each flop holds the complement of the one
-before it. The two chains of odd length have an inverter before their
-end buffer, so no chain inverts between ``scan_in`` and ``scan_out``. Test
+before it. The 30 chains of odd length have an inverter before their end
+buffer, so no chain inverts between ``scan_in`` and ``scan_out``. Test
 patterns must allow for the alternation inside. The clock-tree stage writes the
 order of each chain, with the inversion at each flop's scan input, into
 ``build/layout/scan_chains.txt``, which is not among the hand-off views.
@@ -516,9 +552,9 @@ order of each chain, with the inversion at each flop's scan input, into
 there. In shift, ``scan_en`` is 1, ``clk`` runs at 100 MHz and each clock gate
 inside is open. The block's shift constraints give each port, ``scan_en`` and
 the scan pins included, 4 ns of the 10 ns cycle from the mean clock arrival,
-with a minimum of 0 and 10 fF on each output. The sign-off of release 1.1
-(run 27) met them at every corner, with at least 5.48 ns of setup slack and
-9.0 ps of hold slack, against 5.48 ns and 10.7 ps in release 1.0.
+with a minimum of 0 and 10 fF on each output. The record run of release 1.2
+(run 31) met them at every corner, with at least 5.48 ns of setup slack and
+11.7 ps of hold slack, against 5.48 ns and 9.0 ps in release 1.1 (run 27).
 Inside, ``scan_en`` drives a tree of BUFx4 cells with at most 40 loads each.
 The hand-off SDC of the ``shift`` mode, ``rtu_shift.sdc``, holds these numbers
 as timed (see Hand-off views).
@@ -579,16 +615,24 @@ reads both values. There is no typical Liberty.
 the commit that the views were built from, with a note if the working tree had
 local changes, the run, and the sha256 of each of the nine views.
 
+The views of release 1.2 are those of run 33. ``make handoff RUN=33`` builds
+them in the fresh clone of the release whose ``make signoff`` is the release
+sign-off (RTU runs, runs 32 and 33), from the layout of run 29, trial f, and
+its manifest names the release commit and run 33. They hold both SDC modes,
+and each Liberty's clock-to-output tables are moved to the safe side of the
+flat block's arrivals, as since run 24. The figures that these notes take from
+views were read from the views that ``make handoff RUN=31`` built from the
+same layout in the working build, at commit c2b5412. On those the hand-off
+check passed all 37 of its checks, among them the four on the ``func`` and
+``shift`` SDC files, and ``make handoff-model-check`` gave MODEL PASS at SS and
+FF, with no port more than 0.01 ps above flat timing (section Port timing).
+
 Release 1.1 is commit e5358f5. Its views were built by ``make handoff RUN=28``
 in the fresh clone of that commit whose ``make signoff`` gave SIGNOFF PASS with
 the release bars (RTU runs, runs 27 and 28), and the manifest names e5358f5
-and run 28 with no note of local changes. They hold both SDC modes. The
-hand-off check passed all 37 of its checks, among them the four on the
-``func`` and ``shift`` SDC files, and ``make handoff-check-bad`` refused each
-of its seven broken views. Each Liberty's clock-to-output tables are moved to
-the safe side of the flat block's arrivals, as since run 24, and ``make
-handoff-model-check`` gave MODEL PASS at SS and FF on these views, with no port
-more than 0.01 ps above flat timing (section Port timing).
+and run 28 with no note of local changes. The hand-off check passed all 37 of
+its checks, ``make handoff-check-bad`` refused each of its seven broken views,
+and ``make handoff-model-check`` gave MODEL PASS at SS and FF.
 
 Release 1.0 is commit 1d8641d, whose ``make signoff`` in run 18 gave SIGNOFF
 PASS and whose release sign-off, with nothing allowed open, passed too (RTU
@@ -609,20 +653,23 @@ handed in as the ``shift`` one (RTU runs, run 22).
 Open items
 ----------
 
-The sign-off of release 1.1 (run 27) passed with the release bars, so no
-check of sign-off is open. ``signoff/pending`` holds two targets of the
-project's own, which the block is handed over with rather than closed. In
-release 1.0 it held one, ``layout_cells``.
+The record run of release 1.2 (run 31) passed its bench, size, placement,
+routing, power and slack checks on the layout of run 29. Whether a check of
+sign-off stays open is decided by the release sign-off (run 32).
+``signoff/pending`` holds one target of the project's own,
+``global_route_reserve``, which the block is handed over with rather than
+closed. In release 1.1 it held two, ``layout_cells`` and
+``global_route_reserve``.
 
-Global routing of run 26 ends with 71 gcell edges over the reserved capacity,
-65 of them horizontal, most beside node banks 1 and 3 and west of the cluster
-(see the congestion map in the RTU specification, section Floorplan). The
-router's log reports free tracks on every edge over its adjusted capacity, and
-detailed routing ends with no violation. In release 1.0 global routing of run
-18 ended with none, after run 11 had ended with 64. The reserve is a margin of
-the block's own routing and changes no view, no pin and no figure above.
+Global routing of run 29 (trial f) ends with 18 gcell edges over the reserved
+capacity, all horizontal, eleven near x = 99 um, six near x = 29 um and one at
+x = 82.7 um, all between y = 100 and 117 um. The router's log reports free
+tracks on every edge over its adjusted capacity, and detailed routing ends with
+no violation. Global routing of run 26 (release 1.1) ended with 71. The reserve
+is a margin of the block's own routing and changes no view, no pin and no
+figure above.
 
-.. list-table:: Open items, release 1.1, layout of run 26
+.. list-table:: Open items, release 1.2, layout of run 29
    :header-rows: 1
    :widths: 18 42 40
 
@@ -630,19 +677,27 @@ the block's own routing and changes no view, no pin and no figure above.
      - What it is
      - For integration
    * - Placed size
-     - 109,540 placed cells on the layout of run 26 (38,802 scan flops, 4,181
-       clock-tree buffers and 8,175 hold buffers) against the specification's
-       limit of 100,000. Release 1.0 placed 117,581. The synthesized netlist
-       has 91,100 cells, and the RTU specification, section Size, gives the
-       storage that the rest is made of.
-     - Nothing changes in the outline, the pins or the views. The cells are in
-       the power, IR and timing figures above, so the top budgets them as
-       given.
+     - Closed. 99,966 placed cells on the layout of run 29 (32,830 scan flops,
+       4,056 clock-tree buffers and 3,940 hold buffers), 34 under the
+       specification's limit of 100,000. Release 1.1 placed 109,540. Trials
+       of the same RTL differed by 500 cells (RTU runs, run 29), so a later
+       change to the netlist or the flow can take the count over the limit
+       again.
+     - Nothing changes in the outline, the pins or the views.
    * - Global route reserve
-     - 71 gcell edges over the reserved capacity after global routing of run
-       26, none after detailed routing.
+     - 18 gcell edges over the reserved capacity after global routing of run
+       29, none after detailed routing. Listed in ``signoff/pending``.
      - None. The block's M7 reservation and abstract are checked on the
        routed layout, not on global routing.
+   * - Top flat timing
+     - A shader core with copies of the block was not timed flat.
+     - See Not run.
+   * - Power and IR drop
+     - Power is the record run's estimate on the workload at TT (section
+       Power). The IR drop of release 1.2 comes from its release sign-off
+       (run 32).
+     - Budget IR against the block's share of 3% per rail, not against the
+       figures in section Power.
 
 Not run
 -------
@@ -651,7 +706,7 @@ These were not run, and the figures above don't cover them:
 
 * Flat timing of a shader core with copies of the block inside. Only one copy
   was timed, flat and through its model, with ideal wires at its ports (runs
-  21 and 28).
+  21, 28 and 31).
 * Timing with the top's real bus wires. Only the model of a minimum-width wire
   on each reserved track was timed.
 * Scan capture, at speed or slow. The scan simulation of the final netlist
@@ -672,22 +727,24 @@ with the abstract. ``make integration-figures`` times the final layout once for
 each corner, SS twice, and writes the clock, port and hold figures into
 ``build/integration/``. Power and IR drop come from sign-off. After a new
 layout, the tables whose caption names a release and a run are the ones to
-bring up to date. For release 1.1, ``make doc-pins``, ``make doc-pins-bad``,
-``make integration-figures`` and ``make margin-report`` were run on the layout
-of run 26 and the views of run 28, and ``make doc-floorplan-pictures`` and
-``make doc-picture`` drew the pictures of the specification and the README
-from that layout.
+bring up to date. For release 1.2, ``make doc-pins``, ``make
+integration-figures``, ``make reserved-timing``, ``make hold-classes`` and
+``make handoff-model-check`` were run on the layout of run 29 and the views of
+run 31 in the working build. ``make doc-pins-bad``, ``make margin-report`` and
+the routed M7 check with its MY mirror (the steps of ``make
+layout-check-routed``) read the same layout and views and wrote their reports
+elsewhere. The pin list came out the same when it was written again.
 
 Pin list
 --------
 
-The list belongs to release 1.1. It is written by ``make doc-pins`` from the
-routed DEF of run 26, the one that the hand-off views of run 28 were checked
+The list belongs to release 1.2. It is written by ``make doc-pins`` from the
+routed DEF of run 29, the one that the hand-off views of run 31 were checked
 against, and it agrees with their abstract. Each edge carries the same pins as
-in release 1.0 (layout of run 18), and ``clk`` and ``rst_n`` kept their
-positions, but most other pins sit elsewhere along their edge. The dispatcher
-and result ports now span 78.7 to 157.7 um, where they spanned 90.9 to
-156.5 um, so routes
-planned on the list of release 1.0 need to be checked again.
+in release 1.1 (layout of run 26), but the die is lower and every pin sits
+elsewhere along its edge. ``clk`` and ``rst_n`` are at 112.3 and 112.5 um,
+where they were at 115.5 and 115.7 um. The dispatcher and result ports now span
+64.0 to 154.2 um, where they spanned 78.7 to 157.7 um, so routes planned on the
+list of release 1.1 need to be checked again.
 
 .. include:: pins.rst
