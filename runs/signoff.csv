@@ -13,5 +13,5 @@ rtu,period_ns,1
 rtu,power_mw,69.3639
 rtu,setup_slack_ns,0.040289
 rtu,synth_cells,85908
-rtu,timed_endpoints,159714
+rtu,timed_endpoints,135938
 rtu,wire_length_um,1.08871e+06
