@@ -615,17 +615,18 @@ reads both values. There is no typical Liberty.
 the commit that the views were built from, with a note if the working tree had
 local changes, the run, and the sha256 of each of the nine views.
 
-The views of release 1.2 are those of run 33. ``make handoff RUN=33`` builds
-them in the fresh clone of the release whose ``make signoff`` is the release
-sign-off (RTU runs, runs 32 and 33), from the layout of run 29, trial f, and
-its manifest names the release commit and run 33. They hold both SDC modes,
-and each Liberty's clock-to-output tables are moved to the safe side of the
-flat block's arrivals, as since run 24. The figures that these notes take from
-views were read from the views that ``make handoff RUN=31`` built from the
-same layout in the working build, at commit c2b5412. On those the hand-off
-check passed all 37 of its checks, among them the four on the ``func`` and
-``shift`` SDC files, and ``make handoff-model-check`` gave MODEL PASS at SS and
-FF, with no port more than 0.01 ps above flat timing (section Port timing).
+The views of release 1.2 are those of run 33. ``make handoff RUN=33`` built
+them at the release commit 93bfa0a from the layout of the release sign-off
+(RTU runs, runs 32 and 33), in a second clone of that commit with a copy of
+the release clone's build folder, and the manifest names 93bfa0a and run 33.
+They hold both SDC modes, and each Liberty's clock-to-output tables are moved
+to the safe side of the flat block's arrivals, as since run 24. The hand-off
+check passed all 37 of its checks, ``make handoff-check-bad`` refused each of
+its seven broken views, and ``make handoff-model-check`` gave MODEL PASS at SS
+and FF, with no port more than 0.01 ps above flat timing. The eight views
+other than the GDS are byte for byte those that ``make handoff RUN=31`` built
+from the same layout in the working build, from which the figures of these
+notes were read.
 
 Release 1.1 is commit e5358f5. Its views were built by ``make handoff RUN=28``
 in the fresh clone of that commit whose ``make signoff`` gave SIGNOFF PASS with
