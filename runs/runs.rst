@@ -38,6 +38,8 @@ Run  Change                  Stage reached     WNS       TNS     Hold         Ov
 29   lane context store      final layout      +32.3     0       +12.0        18            0      30,666      99,966
 30   causes of 1.1, row gap  routed            +8.4      0       +3.4         39            0      n/a         111,658
 31   layout of 1.2, record   sign-off checks   +40.3     0       +11.7        18            0      30,666      99,966
+32   release 1.2 sign-off    sign-off, PASS    +40.3     0       +11.7        n/a           0      30,666      99,966
+33   hand-off views of 1.2   hand-off views    n/a       n/a     n/a          n/a           n/a    30,666      99,966
 ===  ======================  ================  ========  ======  ===========  ============  =====  ==========  =======
 
 Each run has a short record of its own in this folder.
