@@ -166,7 +166,7 @@ grid's drop within the chip's limit less 3%. The layouts so far measure far
 below that share, but a redone layout only has to stay under 3%, so the top
 should budget against that and not against the figures below.
 
-.. list-table:: Power and IR drop, release 1.2, record run 31 (IR drop of release 1.1, run 27)
+.. list-table:: Power and IR drop, release 1.2, record run 31 and sign-off of run 32
    :header-rows: 1
    :widths: 50 50
 
@@ -181,14 +181,12 @@ should budget against that and not against the figures below.
      - 99 mA, about 0.053 mA for each of the 1,881 VDD feed points and
        0.056 mA for each of the 1,782 VSS ones
    * - Static IR drop, VDD
-     - release 1.1, run 27: 0.31% (2.18 mV)
+     - 0.28% (1.97 mV), release 1.1: 0.31% (2.18 mV)
    * - Static IR drop, VSS
-     - release 1.1, run 27: 0.28% (1.95 mV)
+     - 0.26% (1.81 mV), release 1.1: 0.28% (1.95 mV)
 
 The straps of release 1.2 end below y = 225.0 um, so each VSS strap has one
-feed point fewer than each VDD strap. The IR drop of release 1.2 is measured
-by its release sign-off (run 32), so the two rows above still hold the figures
-of release 1.1.
+feed point fewer than each VDD strap.
 
 The workload is the testbench's ``workload`` run (RTU specification, section
 Verification), with activity from a simulation without cell delays, so glitch
@@ -273,10 +271,10 @@ in front of each input, ``clk`` included, and its means show how much a slower
 edge at ``clk`` adds: 23.7 ps at SS, 14.5 ps at TT and 9.5 ps at FF over the
 flops' means of the first row. In release 1.1 it added 5.5, 4.0 and 3.2 ps.
 The means are those of the sign-off timing of the record run, read as in
-release 1.1. The sign-off of release 1.1 read a clock skew of 72.2 ps and a
-port skew of 18.5 ps, with the intake's second entry taken as its listed
-offset, and a clock-pin slew of 29.6 ps at TT (release 1.1, run 27). The
-release sign-off of release 1.2 (run 32) measures these three again.
+release 1.1. The release sign-off of release 1.2 read a clock skew of 45.6 ps
+and a port skew of 18.0 ps, with the intake's second entry taken as its listed
+offset, and a clock-pin slew of 26.7 ps at TT (run 32). Release 1.1 read 72.2,
+18.5 and 29.6 ps (run 27).
 
 The skew over the flops is about two thirds of release 1.1's at SS and half of
 it at FF. The layout of run 26 read 73.6 ps at SS with the tracks empty,
@@ -655,8 +653,9 @@ Open items
 ----------
 
 The record run of release 1.2 (run 31) passed its bench, size, placement,
-routing, power and slack checks on the layout of run 29. Whether a check of
-sign-off stays open is decided by the release sign-off (run 32).
+routing, power and slack checks on the layout of run 29, and the release
+sign-off (run 32) gave SIGNOFF PASS with the release bars, so no check of
+sign-off is open.
 ``signoff/pending`` holds one target of the project's own,
 ``global_route_reserve``, which the block is handed over with rather than
 closed. In release 1.1 it held two, ``layout_cells`` and
