@@ -976,8 +976,8 @@ port (``make unit-lane-mutants``).
 ``make signoff`` builds the layout, runs these checks and then the sign-off
 command, whose figures are compared with ``runs/signoff.csv``. From a fresh
 clone of the release commit with an empty build folder it gave SIGNOFF PASS
-for release 1.0 (RTU runs, run 18) and SIGNOFF PASS for release 1.1 with the
-release bars (RTU runs, run 27).
+for release 1.0 (RTU runs, run 18) and SIGNOFF PASS with the release bars for
+release 1.1 (RTU runs, run 27) and release 1.2 (RTU runs, run 32).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
