@@ -78,7 +78,7 @@ load_ff = 10
 figure = "bench_node_steps_per_cycle"
 min = 2.0
 
-# Outline frozen with the RTL of release 1.1: 277.280 x 231.120 um, 1.2 to 1 at 45% starting utilization
+# Outline frozen with the RTL of release 1.2: 269.600 x 224.640 um, 1.2 to 1 at 45% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 64086
+max = 60563
