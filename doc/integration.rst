@@ -286,6 +286,29 @@ ray-store bank 3, 77.2 ps ahead of the mean at SS, to that of stack bank 0,
 11.2 ps after it. The port figures below are timed on this tree, and the top balances
 against the mean as before.
 
+Step limit
+----------
+
+From release 1.3, bits [21:10] of the configuration packet set the step limit
+minus one (RTU interface, section Configuration packet). A dispatcher written
+for release 1.2, which leaves those bits at random, would now set a random
+limit, and rays would finish early with the error bit. Send 4,095 there to keep
+release 1.2's behaviour, and send the limit with every configuration packet,
+since the packet sets the root and the limit together. Reset brings the limit
+back to 4,096, so a dispatcher that sets a lower one sends a configuration
+packet after each reset, before its first ray.
+
+The limit bounds how long a ray of a bad tree holds its slot: about 12 cycles a
+step, so a limit of 256 frees the slot within some 3,000 cycles where 4,096
+takes some 50,000. Set it above the deepest walk that a good tree can take,
+restarts at the root included, since a ray that reaches it finishes with the
+error bit and without its remaining leaves.
+
+The change is internal. The ECO keeps the ports, pins, outline and placement of
+release 1.2, and sign-off holds them to release 1.2's (RTU runs, run 34), so a
+top built for release 1.2 takes release 1.3's views without a change to its
+floorplan.
+
 Reset
 -----
 

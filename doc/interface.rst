@@ -89,8 +89,21 @@ becomes node index ``{row, b}``, so the packet writes nodes ``4*row`` to
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
 
-``disp_data[9:0]`` is the root node index. The other bits are ignored. After
-reset the root is node 0.
+=========  ==================================================================
+Data bits  Field
+=========  ==================================================================
+[9:0]      Root node index. After reset the root is node 0.
+[21:10]    Step limit minus one: 0 to 4,095 give a limit of 1 to 4,096 steps
+           a ray (RTU specification, section Step limit). After reset the
+           limit is 4,096. From release 1.3; release 1.2 and earlier ignore
+           these bits and keep the limit at 4,096.
+=========  ==================================================================
+
+The other bits are ignored. A configuration packet sets both fields at once, so
+a dispatcher that changes only the root sends the limit again, and one that has
+no use for the limit sends 4,095 there. A packet whose field is 0 sets a limit
+of one step: every ray then finishes after its first step, with the error bit
+set, after its hit word if the root is a leaf.
 
 Node-write and configuration packets wait at the port until no slot is busy,
 that is until every ray taken so far has had its result word taken. A tree is
@@ -238,8 +251,8 @@ edge after the first one at which ``rst_n`` is sampled high again. The shortest
 reset is one cycle of ``rst_n`` low.
 
 The internal reset empties every queue and pipeline, frees every slot, clears
-every leaf-outstanding bit and sets the root node to 0. It does not clear the
-SRAMs, so the node banks keep the tree. While it is high, ``disp_ready``,
+every leaf-outstanding bit, sets the root node to 0 and the step limit to
+4,096. It does not clear the SRAMs, so the node banks keep the tree. While it is high, ``disp_ready``,
 ``hit_ready``, ``res_valid`` and ``leaf_valid`` are low. A word taken at edge k
 or k+1 is discarded with the rest of the block's state. Rays in flight at a
 reset are lost and produce no result word. A node-write packet taken at edge k

@@ -80,12 +80,23 @@ and takes one from the count.
 Step limit
 ~~~~~~~~~~
 
-A ray may take at most 4,096 steps. When a step on a split node brings the count
-to 4,096, the ray finishes with the error bit set instead of going on. When the
-4,096th step is on a leaf, the leaf word goes out as usual, and the ray finishes
-with the error bit set once its hit word has been applied. A bad tree, such as
-one with a cycle, therefore never holds a slot for longer than about 50,000
-cycles.
+A ray may take at most L steps, where L is the step limit, 1 to 4,096. The
+configuration packet sets it (RTU interface, section Configuration packet), and
+reset sets it to 4,096. When a step on a split node brings the count to L, the
+ray finishes with the error bit set instead of going on. When the L-th step is
+on a leaf, the leaf word goes out as usual, and the ray finishes with the error
+bit set once its hit word has been applied: the pop that would follow is not
+made, so a ray whose stack is empty does not restart at the root. A bad tree,
+such as one with a cycle, therefore never holds a slot for longer than about 12
+cycles a step, about 50,000 cycles at a limit of 4,096.
+The check comes before the step's own outcome, so a
+split step that brings the count to L sets the error bit even where both its
+intervals are empty and the ray would have finished anyway.
+
+A configuration packet is taken only when no slot is busy (RTU interface,
+section Configuration packet), so the limit never changes under a ray. Release
+1.2 and earlier have a fixed limit of 4,096 and ignore the packet's limit
+field.
 
 Finish
 ~~~~~~
@@ -128,8 +139,9 @@ Units
 Module                        Instance                          Job
 ============================  ================================  ==============================================
 ``rtu_intake``                ``u_intake``                      Two-entry skid buffer on the dispatcher port,
-                                                                packet decode, slot-busy check, and the wait
-                                                                of node-write and configuration packets
+                                                                packet decode, slot-busy check, the wait
+                                                                of node-write and configuration packets,
+                                                                and the root and step-limit registers
 ``rtu_setup``                 ``u_setup``                       Subnormal flush, reciprocal direction,
                                                                 ray-store write, new-ray write into the table
 ``rtu_recip``                 inside ``u_setup``                FP32 reciprocal, one per cycle
@@ -369,6 +381,53 @@ queues and the free mask, and leaves the store as it is. A hit word never meets
 a ray in the lane, because the table takes a ray's hit word only while its leaf
 is outstanding and the ray is out of the lanes, so the store's tmax is the
 same copy as the context's was.
+
+Step limit register
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the step limit is a register of the intake,
+``u_intake.limit_minus_one_q``, 12 bits that hold the configuration packet's
+field, the limit minus one. It sits beside the root register and shares its
+clock gate, ``u_intake.u_root_gate``, whose enable is a configuration packet
+taken from the queue's head or ``rst``. Reset loads 4,095, a limit of 4,096.
+The intake adds one and sends the 13-bit limit L to the four lanes.
+
+Each lane compares L in cycle 2 with the step count that it writes into the
+ray's entry at the end of that cycle (section Lane context store), which is the
+count plus one for a step and the count for a pop. Equality sets the flight's
+limit bit, which cycle 10 reads as before. A step on a split node that brings
+the count to L and the pop after the L-th step, a leaf, both finish with the
+error bit; no other step or pop can see the count equal to L, because the count
+never passes L. This one compare replaces the two constant compares of release
+1.2 (count = 4,095 for a step, 4,096 for a pop).
+
+The lanes' cycle-2 logic is the only reader of the register, in every cycle in
+which a lane holds a ray in cycle 2. The register changes only at a taken
+configuration packet, when no slot is busy and so no lane holds a ray, and at
+reset, which empties the lanes. A ray therefore sees one limit from its first
+step to its finish. The path from the register through the adder to the lanes
+is timed as a single-cycle path like any other; it has no exception.
+
+The 12 flops are scan flops. They join the scan chain that holds the root
+register, as an even number, so the chain keeps its inversion between
+``scan_in`` and ``scan_out``, and the chain stays under 400 flops. After a scan
+shift the register holds what was shifted in, like every other register, and a
+reset is needed before functional use (section Clocking and reset), which
+brings the limit back to 4,096.
+
+Release 1.3 makes this change as a functional ECO on release 1.2's routed
+database (section RTL freeze). The ECO adds the 12 flops, the adder, the four
+compares and their buffers, and removes the constant compares that are left
+with no load. Estimate before the ECO: about 12 flops, 15 cells of adder and 18
+cells of compare for each lane, against about 6 cells for each lane's constant
+compares, so some 90 cells more. Release 1.2 had 99,966 placed cells, 34 under
+the specification's limit of 100,000, so the change takes the block over the
+limit by about 60 cells; the ECO moves no start cell and removes none that
+the change leaves in use, so that excess stands as a listed miss with its
+figure. The compare sits behind the count adder of cycle 2, whose end had at
+least 273 ps of setup slack at SS in release 1.2, and the limit's path crosses
+the block from the intake to the lanes from a register that changes only
+between frames.
 
 Stack order
 ~~~~~~~~~~~
@@ -893,6 +952,13 @@ in the park queue (d0a79d4) and one gate for a lane's stages (b5ee5c1). The
 outline was frozen at n = 1,404 (f8a1aec), a die of 269.600 x 224.640 um, and
 the width rule gives the same n for the final RTL. An RTL change needs a reason from a report, a review finding or a failing
 test, and is recorded in the RTU runs.
+
+Release 1.3 makes the step limit a field of the configuration packet (section
+Step limit register). Its RTL, model and bench changes are patches that the
+build applies to copies of release 1.2's files, which stay as they are, so that
+the build still makes release 1.2's database from them. The layout is a
+functional ECO on that database: the outline, pins and placement of release 1.2
+are kept, and sign-off holds them to it (RTU runs, run 34).
 
 Verification
 ------------
