@@ -16,6 +16,7 @@ all: test
 -include flow/flow.mk
 -include flow/reports.mk
 -include doc/doc.mk
+-include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE help synth synth-l3 sdc-check equiv
