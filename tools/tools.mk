@@ -48,3 +48,7 @@ tools-check:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# $(call patch_synth_run,SOURCE,TOP,SDC,NETLIST): a small patch module mapped to the block's cells
+patch_synth_run = $(SYNTH) tools/synth_patch.tcl $(1) $(2) $(3) $(4) > $(4:.v=.log) 2>&1 \
+	|| { tail -30 $(4:.v=.log); exit 1; }
