@@ -28,3 +28,35 @@ eco-src: $(ECO_SRC)/.patched
 
 eco-synth: $(ECO_SRC)/.patched
 	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) synth
+
+# layout
+# The patch logic is mapped on its own, and the ECO stage puts it into release 1.2's final database.
+# Its result is this folder's 5_route, so that the release's ECO, reserved-track and finish stages
+# and the GDS run on it unchanged, with LAYOUT_DIR pointing here.
+ECO_LAYOUT    := $(ECO_DIR)/layout
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+
+.PHONY: eco-patch eco-layout
+
+$(ECO_PATCH_DIR)/patch.sha256: FORCE
+	$(call write_stamp,{ echo "$(synth_version)"; sha256sum eco/rtu_eco_step_limit.sv eco/rtu_eco_step_limit.sdc tools/synth_patch.tcl eco/patch_cells.py; })
+
+$(ECO_PATCH_DIR)/cells.tcl: $(ECO_PATCH_DIR)/patch.sha256
+	$(call patch_synth_run,eco/rtu_eco_step_limit.sv,rtu_eco_step_limit,eco/rtu_eco_step_limit.sdc,$(ECO_PATCH_DIR)/patch.v)
+	python3 eco/patch_cells.py $(ECO_PATCH_DIR)/patch.v $@
+
+$(ECO_LAYOUT)/5_route.sha256: $(LAYOUT_DIR)/6_final.odb $(ECO_PATCH_DIR)/cells.tcl FORCE
+	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/scan_chains.txt \
+	    $(ECO_PATCH_DIR)/cells.tcl $(layout_common) eco/step_limit_eco.tcl; })
+
+$(ECO_LAYOUT)/5_route.odb: $(ECO_LAYOUT)/5_route.sha256
+	LAYOUT_DIR=$(ECO_LAYOUT) SDC=$(LAYOUT_SDC) THREADS=$(THREADS) START_DB=$(LAYOUT_DIR)/6_final.odb \
+	    START_CHAINS=$(LAYOUT_DIR)/scan_chains.txt PATCH_CELLS=$(ECO_PATCH_DIR)/cells.tcl \
+	    $(call pnr_run,eco/step_limit_eco.tcl,$(ECO_LAYOUT)/5_route.log)
+	@grep -E '^patch:' $(ECO_LAYOUT)/5_route.log
+	@grep -E 'Number of violations' $(ECO_LAYOUT)/5_route.log | tail -1
+
+eco-patch: $(ECO_LAYOUT)/5_route.odb
+
+eco-layout: $(ECO_LAYOUT)/5_route.odb
+	$(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/5_route.odb gds

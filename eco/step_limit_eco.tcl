@@ -1,0 +1,415 @@
+# Step-limit ECO on release 1.2's final database
+# The patch logic and the 12 register bits go into free rows with every start cell locked, the
+# constant compares that lose their load come out, and the touched nets are routed again. The result
+# is the ECO folder's 5_route, from which the release's ECO, reserved-track and finish stages run.
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+set_thread_count $thread_count
+file mkdir $layout_dir
+
+set start_db [setting_from_env START_DB build/layout/6_final.odb]
+set start_chains [setting_from_env START_CHAINS build/layout/scan_chains.txt]
+set patch_cells [setting_from_env PATCH_CELLS build/eco/patch/cells.tcl]
+
+# design
+set corners {ss ff}
+define_corners {*}$corners
+read_db $start_db
+foreach corner $corners {
+    foreach lib [concat $corner_libs($corner) $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_script
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set report [open $layout_dir/eco_changes.txt w]
+puts $report "# step-limit ECO on $start_db: kind, cell or net, master"
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no cell $name"
+    }
+    return $inst
+}
+
+proc net_of {name pin} {
+    set net [[[find_inst $name] findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "$name/$pin has no net"
+    }
+    return $net
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    if {$net eq "NULL"} {
+        error "net $name exists already"
+    }
+    return $net
+}
+
+proc new_inst {name master} {
+    set cell [$::db findMaster $master]
+    if {$cell eq "NULL"} {
+        error "no master $master"
+    }
+    set inst [odb::dbInst_create $::block $cell $name]
+    if {$inst eq "NULL"} {
+        error "cell $name exists already"
+    }
+    puts $::report "added $name $master"
+    lappend ::added $inst
+    return $inst
+}
+
+proc connect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[$inst getName] has no pin $pin"
+    }
+    $iterm connect $net
+    dict set ::touched [$net getName] $net
+}
+
+set added {}
+set touched [dict create]
+
+# fillers
+# They go now and come back in the finish stage, around the new cells.
+remove_fillers
+global_route -start_incremental
+
+# nets at the patch's edge
+# The root register takes ~rst and the head's data through an AND2. Behind the repair buffers all ten
+# gates share one source, the intake's reset inverted, and the new gates take root[0]'s copy of it.
+proc source_of {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+set shared {}
+for {set bit 0} {$bit < 10} {incr bit} {
+    set driver [[net_of "u_intake.root\[$bit\]\$_DFF_P_" D] getFirstOutput]
+    set sources {}
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set source [source_of [$iterm getNet]]
+            lappend sources [$source getName]
+            if {$bit == 0} {
+                set copy([$source getName]) [$iterm getNet]
+            }
+        }
+    }
+    if {$bit == 0} {
+        set shared $sources
+    } else {
+        set shared [lmap net $shared { if {$net ni $sources} continue; set net }]
+    }
+}
+if {[llength $shared] != 1} {
+    error "the root register's D gates share [llength $shared] sources: $shared"
+}
+set edge(reset_n) $copy([lindex $shared 0])
+puts "patch: intake reset, inverted, from net [lindex $shared 0], taken at [$edge(reset_n) getName]"
+
+for {set bit 0} {$bit < 12} {incr bit} {
+    set edge(head_data_n\[$bit\]) [net_of "u_intake.head_data\[[expr {$bit + 10}]\]\$_DFF_P_" QN]
+    set edge(limit_n\[$bit\]) [new_net step_limit_n_$bit]
+    set edge(limit_d\[$bit\]) [new_net step_limit_d_$bit]
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+    for {set bit 0} {$bit < 13} {incr bit} {
+        set edge(steps_$lane\[$bit\]) [net_of "g_lane\[$lane\].u_lane.u_store.g_entry\[0\].steps_q\[$bit\]\$_DFF_P_" D]
+    }
+    set edge(limit_reached\[$lane\]) [new_net step_limit_reached_$lane]
+}
+
+# old compares
+# Each lane's flight limit bit in stage 3 leaves its constant compares, and every cell that then
+# drives nothing is removed, back to the first one with another load.
+set limit_flops {}
+set dead_nets {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    set flop [find_inst "g_lane\[$lane\].u_lane.g_flight\[3\].g_true.flight_stage_q\[118\]\$_DFF_P_"]
+    set d [$flop findITerm D]
+    lappend dead_nets [$d getNet]
+    $d disconnect
+    connect $flop D $edge(limit_reached\[$lane\])
+    lappend limit_flops $flop
+}
+
+proc has_load {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set removed 0
+while {[llength $dead_nets] > 0} {
+    set net [lindex $dead_nets 0]
+    set dead_nets [lrange $dead_nets 1 end]
+    if {[has_load $net]} {
+        dict set touched [$net getName] $net
+        continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    foreach inst $drivers {
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+            error "[$inst getName] ([$master getName]) would lose its only load"
+        }
+        set outputs_dead 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net \
+                    && [has_load [$iterm getNet]]} {
+                set outputs_dead 0
+            }
+        }
+        if {!$outputs_dead} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set input_net [$iterm getNet]
+            if {[$iterm isInputSignal] && $input_net ne "NULL" && [$input_net getSigType] eq "SIGNAL"} {
+                lappend dead_nets $input_net
+            }
+        }
+        puts $report "removed [$inst getName] [$master getName]"
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+}
+puts "patch: $removed cells of the constant compares removed"
+
+# register bits
+# They hang on the root register's gate and scan enable, and go into its chain after root[0].
+set root_flop {u_intake.root[0]$_DFF_P_}
+set clock_net [net_of $root_flop CLK]
+set scan_enable_net [net_of $root_flop SE]
+set flops {}
+for {set bit 0} {$bit < 12} {incr bit} {
+    set flop [new_inst "u_intake.limit_minus_one_q\\\[$bit\\\]\$_DFF_P_" SDFHx1_ASAP7_75t_L]
+    connect $flop CLK $clock_net
+    connect $flop SE $scan_enable_net
+    connect $flop D $edge(limit_d\[$bit\])
+    connect $flop QN $edge(limit_n\[$bit\])
+    lappend flops $flop
+}
+
+# scan chain
+set chain_file [open $start_chains]
+set chain_lines [split [string trimright [read $chain_file] \n] \n]
+close $chain_file
+set position -1
+foreach line $chain_lines {
+    incr position
+    if {[lindex $line 0] eq $root_flop} {
+        break
+    }
+}
+if {[lindex [lindex $chain_lines $position] 0] ne $root_flop} {
+    error "$root_flop is in no chain of $start_chains"
+}
+set next_name [lindex [lindex $chain_lines [expr {$position + 1}]] 0]
+if {$next_name eq "" || $next_name eq "chain"} {
+    error "$root_flop ends its chain"
+}
+set next_si [[find_inst $next_name] findITerm SI]
+set link [$next_si getNet]
+$next_si disconnect
+set parity [lindex [lindex $chain_lines [expr {$position + 1}] end] 0]
+set new_lines {}
+foreach flop $flops {
+    connect $flop SI $link
+    set link [[$flop findITerm QN] getNet]
+    lappend new_lines "  [$flop getName] $parity"
+    set parity [expr {1 - $parity}]
+}
+$next_si connect $link
+dict set touched [$link getName] $link
+set chain_lines [linsert $chain_lines [expr {$position + 1}] {*}$new_lines]
+for {set line $position} {$line >= 0} {incr line -1} {
+    set fields [lindex $chain_lines $line]
+    if {[lindex $fields 0] eq "chain"} {
+        lset chain_lines $line [format "chain %d %d %d" [lindex $fields 1] [expr {[lindex $fields 2] + 12}] [lindex $fields 3]]
+        puts "patch: chain [lindex $fields 1] now holds [expr {[lindex $fields 2] + 12}] flops"
+        break
+    }
+}
+set chain_file [open $layout_dir/scan_chains.txt w]
+puts $chain_file [join $chain_lines \n]
+close $chain_file
+
+# patch logic
+set patch_file [open $patch_cells]
+set patch_text [read $patch_file]
+close $patch_file
+set cell_count 0
+foreach entry [split $patch_text \n] {
+    if {$entry eq "" || [string index $entry 0] eq "#"} {
+        continue
+    }
+    lassign [lindex $entry 0] name master pins
+    set inst [new_inst step_limit_cell[string trim $name _] $master]
+    foreach {pin net_name} $pins {
+        if {[info exists edge($net_name)]} {
+            set net $edge($net_name)
+        } elseif {[regexp {^_([0-9]+)_$} $net_name -> number]} {
+            set net [$block findNet step_limit_net_$number]
+            if {$net eq "NULL"} {
+                set net [new_net step_limit_net_$number]
+            }
+        } else {
+            error "patch net $net_name has no place in the design"
+        }
+        connect $inst $pin $net
+    }
+    incr cell_count
+}
+puts "patch: $cell_count logic cells and [llength $flops] register bits added"
+
+# placement
+# Each new cell starts at the centre of the cells that it connects to, over the signal nets only, and
+# the detailed placer moves it to free sites with every other cell locked.
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The register bits stay beside the root register, on the same short clock net.
+set sum_x 0
+set sum_y 0
+for {set bit 0} {$bit < 10} {incr bit} {
+    lassign [center [find_inst "u_intake.root\[$bit\]\$_DFF_P_"]] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set located [dict create]
+foreach flop $flops {
+    dict set located [$flop getName] [list [expr {$sum_x / 10}] [expr {$sum_y / 10}]]
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+    foreach inst $added {
+        if {$inst in $flops} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net eq $clock_net || $net eq $scan_enable_net} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} {
+                    continue
+                }
+                if {[lsearch -exact $added $other_inst] >= 0 && ![dict exists $located [$other_inst getName]]} {
+                    continue
+                }
+                lassign [center $other_inst] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count > 0} {
+            dict set located [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+    foreach inst $added {
+        if {[dict exists $located [$inst getName]]} {
+            lassign [dict get $located [$inst getName]] x y
+            $inst setLocation $x $y
+        }
+    }
+}
+foreach inst $added {
+    if {![dict exists $located [$inst getName]]} {
+        error "[$inst getName] connects to no placed cell"
+    }
+    $inst setPlacementStatus PLACED
+}
+
+set locked 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        incr locked
+    }
+}
+puts "patch: $locked start cells locked"
+detailed_placement
+check_placement
+foreach inst $added {
+    lassign [center $inst] x y
+    lassign [dict get $located [$inst getName]] want_x want_y
+    puts $report [format "placed %s %.3f %.3f, %.1f um from its start" [$inst getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {hypot($x - $want_x, $y - $want_y) / 1000.0}]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+global_connect
+
+# routing
+# Every touched net, the root gate's clock and the scan enable among them, loses its wires and is
+# routed again.
+set rerouted 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts $report "rerouted $name"
+    incr rerouted
+}
+puts "patch: $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $layout_dir/5_route_drc.rpt -verbose 1
+check_antennas -report_file $layout_dir/5_route_antenna.rpt
+close $report
+
+write_db $layout_dir/5_route.odb
+write_def $layout_dir/5_route.def
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+    foreach delay {max min} {
+        set path [lindex [find_timing_paths -path_delay $delay -corner $corner] 0]
+        puts [format "patch: worst %s slack at %s: %.1f ps" $delay $corner [get_property $path slack]]
+    }
+}
