@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Check that the patched generator keeps release 1.2's frames: each case file of 1.2 must be the start of its new copy.
+"""Release 1.2's cases against the patched generator's.
 
 Usage: compare_cases.py OLD_CASES NEW_CASES
 
-New frames go after the old ones, so every old line of frames, rays, leaves, index and nodes must come back
-unchanged and in place. counts.hex may differ only where frames were added.
+New frames go after the old ones, so each old case file must be the start of its new copy: every line of
+nodes, frames, rays, leaves and index comes back unchanged and in place. counts.hex may grow only where
+frames were added.
 """
 
 import sys
@@ -23,7 +24,8 @@ def compare(old, new):
     for name in DATA:
         before, after = lines(old / name), lines(new / name)
         if after[:len(before)] != before:
-            first = next(number for number, (a, b) in enumerate(zip(before, after + [None] * len(before))) if a != b)
+            padded = after + [None] * len(before)
+            first = next(number for number, line in enumerate(before) if padded[number] != line)
             problems.append(f"{name} differs at line {first + 1}")
     old_counts = [int(value, 16) for value in lines(old / "counts.hex")[1:]]
     new_counts = [int(value, 16) for value in lines(new / "counts.hex")[1:]]
