@@ -17,6 +17,7 @@ all: test
 -include flow/reports.mk
 -include doc/doc.mk
 -include eco/eco.mk
+-include eco/bench.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE help synth synth-l3 sdc-check equiv

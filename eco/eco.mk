@@ -35,8 +35,12 @@ eco-synth: $(ECO_SRC)/.patched
 # and the GDS run on it unchanged, with LAYOUT_DIR pointing here.
 ECO_LAYOUT    := $(ECO_DIR)/layout
 ECO_PATCH_DIR := $(ECO_DIR)/patch
+START_LAYOUT  := $(BUILD)/layout
 
 .PHONY: eco-patch eco-layout
+
+# The release's stages run again below with LAYOUT_DIR in this folder, where they must not see these rules.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 
 $(ECO_PATCH_DIR)/patch.sha256: FORCE
 	$(call write_stamp,{ echo "$(synth_version)"; sha256sum eco/rtu_eco_step_limit.sv eco/rtu_eco_step_limit.sdc tools/synth_patch.tcl eco/patch_cells.py; })
@@ -45,18 +49,58 @@ $(ECO_PATCH_DIR)/cells.tcl: $(ECO_PATCH_DIR)/patch.sha256
 	$(call patch_synth_run,eco/rtu_eco_step_limit.sv,rtu_eco_step_limit,eco/rtu_eco_step_limit.sdc,$(ECO_PATCH_DIR)/patch.v)
 	python3 eco/patch_cells.py $(ECO_PATCH_DIR)/patch.v $@
 
-$(ECO_LAYOUT)/5_route.sha256: $(LAYOUT_DIR)/6_final.odb $(ECO_PATCH_DIR)/cells.tcl FORCE
-	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/scan_chains.txt \
+$(ECO_LAYOUT)/5_route.sha256: $(START_LAYOUT)/6_final.odb $(ECO_PATCH_DIR)/cells.tcl FORCE
+	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $(START_LAYOUT)/6_final.odb $(START_LAYOUT)/scan_chains.txt \
 	    $(ECO_PATCH_DIR)/cells.tcl $(layout_common) eco/step_limit_eco.tcl; })
 
 $(ECO_LAYOUT)/5_route.odb: $(ECO_LAYOUT)/5_route.sha256
-	LAYOUT_DIR=$(ECO_LAYOUT) SDC=$(LAYOUT_SDC) THREADS=$(THREADS) START_DB=$(LAYOUT_DIR)/6_final.odb \
-	    START_CHAINS=$(LAYOUT_DIR)/scan_chains.txt PATCH_CELLS=$(ECO_PATCH_DIR)/cells.tcl \
+	LAYOUT_DIR=$(ECO_LAYOUT) SDC=$(LAYOUT_SDC) THREADS=$(THREADS) START_DB=$(START_LAYOUT)/6_final.odb \
+	    START_CHAINS=$(START_LAYOUT)/scan_chains.txt PATCH_CELLS=$(ECO_PATCH_DIR)/cells.tcl \
 	    $(call pnr_run,eco/step_limit_eco.tcl,$(ECO_LAYOUT)/5_route.log)
 	@grep -E '^patch:' $(ECO_LAYOUT)/5_route.log
 	@grep -E 'Number of violations' $(ECO_LAYOUT)/5_route.log | tail -1
 
 eco-patch: $(ECO_LAYOUT)/5_route.odb
 
+# The reserved-track stage keeps release 1.3's margin of 20.4 ps. Release 1.2's own paths sit at its
+# 21 ps, and sizing a locked start cell would have to move it.
 eco-layout: $(ECO_LAYOUT)/5_route.odb
-	$(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/5_route.odb gds
+	ECO_SETUP_MARGIN=20.4 $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/5_route.odb gds
+
+# checks and sign-off
+# The project's own checks run on the ECO's layout and on the patched RTL, and sign-off runs its own
+# configuration, whose frozen check holds the layout to release 1.2's final database.
+eco_make = $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) RESERVED_DIR=$(ECO_DIR)/r15 -o $(ECO_LAYOUT)/5_route.odb
+ECO_SIGNOFF_ARGS ?=
+
+.PHONY: eco-xcheck eco-checks eco-signoff
+
+# The bench data of the copy are its own generated cases, so they come first.
+$(ECO_DIR)/design.json: $(ECO_SRC)/.patched $(ECO_DIR)/cases.done eco/design_json.py
+	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+.PHONY: eco-signoff-function
+eco-signoff-function: $(ECO_DIR)/design.json
+	signoff run signoff/rtu_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_eco_function
+
+eco-xcheck: $(ECO_SRC)/.patched
+	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) xcheck
+
+eco-checks: eco-layout
+	failed=0; \
+	$(eco_make) layout-check-routed || { echo "own check failed: layout-check-routed"; failed=1; }; \
+	$(eco_make) SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v SCAN_CHAIN_LIST=$(ECO_LAYOUT)/scan_chains.txt \
+	    SCAN_DIR=$(ECO_DIR)/scan scan-sim || { echo "own check failed: scan-sim"; failed=1; }; \
+	$(MAKE) eco-xcheck || { echo "own check failed: xcheck"; failed=1; }; \
+	$(eco_make) reserved-timing || { echo "own check failed: reserved-timing"; failed=1; }; \
+	python3 scripts/vt_share.py $(ECO_LAYOUT)/6_final.def || failed=1; \
+	exit $$failed
+
+eco-signoff: $(ECO_DIR)/design.json
+	$(MAKE) eco-synth
+	failed=0; \
+	$(MAKE) eco-checks || failed=1; \
+	signoff run signoff/rtu_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) || failed=1; \
+	exit $$failed
+
+endif

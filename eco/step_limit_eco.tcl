@@ -122,8 +122,8 @@ for {set bit 0} {$bit < 10} {incr bit} {
 if {[llength $shared] != 1} {
     error "the root register's D gates share [llength $shared] sources: $shared"
 }
-set edge(reset_n) $copy([lindex $shared 0])
-puts "patch: intake reset, inverted, from net [lindex $shared 0], taken at [$edge(reset_n) getName]"
+set reset_copy $copy([lindex $shared 0])
+puts "patch: intake reset, inverted, from net [lindex $shared 0], taken at [$reset_copy getName]"
 
 for {set bit 0} {$bit < 12} {incr bit} {
     set edge(head_data_n\[$bit\]) [net_of "u_intake.head_data\[[expr {$bit + 10}]\]\$_DFF_P_" QN]
@@ -136,6 +136,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
     }
     set edge(limit_reached\[$lane\]) [new_net step_limit_reached_$lane]
 }
+
+# A buffer of its own keeps the new gates' load off the root register's reset.
+set edge(reset_n) [new_net step_limit_reset_n]
+set reset_buffer [new_inst step_limit_reset_buffer BUFx2_ASAP7_75t_L]
+connect $reset_buffer A $reset_copy
+connect $reset_buffer Y $edge(reset_n)
 
 # old compares
 # Each lane's flight limit bit in stage 3 leaves its constant compares, and every cell that then
@@ -208,7 +214,7 @@ while {[llength $dead_nets] > 0} {
 puts "patch: $removed cells of the constant compares removed"
 
 # register bits
-# They hang on the root register's gate and scan enable, and go into its chain after root[0].
+# They hang on the root register's gate and scan enable.
 set root_flop {u_intake.root[0]$_DFF_P_}
 set clock_net [net_of $root_flop CLK]
 set scan_enable_net [net_of $root_flop SE]
@@ -222,45 +228,97 @@ for {set bit 0} {$bit < 12} {incr bit} {
     lappend flops $flop
 }
 
-# scan chain
+# scan chains
+# Each bit joins its own chain of the even length, so the chains stay balanced. An inverter after
+# the new flop keeps the chain's polarity, and the flop goes in after the chain's flop nearest to
+# the root register.
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set sum_x 0
+set sum_y 0
+for {set bit 0} {$bit < 10} {incr bit} {
+    lassign [center [find_inst "u_intake.root\[$bit\]\$_DFF_P_"]] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set anchor(intake) [list [expr {$sum_x / 10}] [expr {$sum_y / 10}]]
+
 set chain_file [open $start_chains]
 set chain_lines [split [string trimright [read $chain_file] \n] \n]
 close $chain_file
-set position -1
+set lengths {}
 foreach line $chain_lines {
-    incr position
-    if {[lindex $line 0] eq $root_flop} {
-        break
+    if {[lindex $line 0] eq "chain"} {
+        lappend lengths [lindex $line 2]
     }
 }
-if {[lindex [lindex $chain_lines $position] 0] ne $root_flop} {
-    error "$root_flop is in no chain of $start_chains"
+set even_length [tcl::mathfunc::min {*}$lengths]
+if {$even_length % 2 != 0 || [tcl::mathfunc::max {*}$lengths] != $even_length + 1} {
+    error "chains of $even_length to [tcl::mathfunc::max {*}$lengths] flops, where an even shortest one was expected"
 }
-set next_name [lindex [lindex $chain_lines [expr {$position + 1}]] 0]
-if {$next_name eq "" || $next_name eq "chain"} {
-    error "$root_flop ends its chain"
-}
-set next_si [[find_inst $next_name] findITerm SI]
-set link [$next_si getNet]
-$next_si disconnect
-set parity [lindex [lindex $chain_lines [expr {$position + 1}] end] 0]
-set new_lines {}
-foreach flop $flops {
-    connect $flop SI $link
-    set link [[$flop findITerm QN] getNet]
-    lappend new_lines "  [$flop getName] $parity"
-    set parity [expr {1 - $parity}]
-}
-$next_si connect $link
-dict set touched [$link getName] $link
-set chain_lines [linsert $chain_lines [expr {$position + 1}] {*}$new_lines]
-for {set line $position} {$line >= 0} {incr line -1} {
-    set fields [lindex $chain_lines $line]
+
+set candidates {}
+set chain -1
+for {set position 0} {$position < [llength $chain_lines]} {incr position} {
+    set fields [lindex $chain_lines $position]
     if {[lindex $fields 0] eq "chain"} {
-        lset chain_lines $line [format "chain %d %d %d" [lindex $fields 1] [expr {[lindex $fields 2] + 12}] [lindex $fields 3]]
-        puts "patch: chain [lindex $fields 1] now holds [expr {[lindex $fields 2] + 12}] flops"
-        break
+        if {$chain >= 0 && $length == $even_length} {
+            lappend candidates [list $chain $best_distance $best_position]
+        }
+        lassign [lrange $fields 1 2] chain length
+        set best_distance inf
+        set best_position -1
+        continue
     }
+    set next [lindex $chain_lines [expr {$position + 1}]]
+    if {$next eq "" || [lindex $next 0] eq "chain"} {
+        continue
+    }
+    lassign [center [find_inst [lindex $fields 0]]] x y
+    set distance [expr {hypot($x - [lindex $anchor(intake) 0], $y - [lindex $anchor(intake) 1])}]
+    if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_position $position
+    }
+}
+if {$length == $even_length} {
+    lappend candidates [list $chain $best_distance $best_position]
+}
+set chosen [lrange [lsort -real -index 1 $candidates] 0 11]
+if {[llength $chosen] < 12} {
+    error "only [llength $chosen] chains of $even_length flops"
+}
+
+# Insertions go from the bottom of the list up, so the positions above stay valid.
+set inverters {}
+foreach entry [lsort -integer -decreasing -index 2 $chosen] flop [lreverse $flops] {
+    lassign $entry chain distance position
+    set next_line [lindex $chain_lines [expr {$position + 1}]]
+    set next_si [[find_inst [lindex $next_line 0]] findITerm SI]
+    set link [$next_si getNet]
+    set parity [lindex $next_line end]
+    $next_si disconnect
+    connect $flop SI $link
+    set bit [lsearch -exact $flops $flop]
+    set inverter [new_inst step_limit_scan_inverter_$bit INVx1_ASAP7_75t_L]
+    connect $inverter A $edge(limit_n\[$bit\])
+    set inverted [new_net step_limit_scan_$bit]
+    connect $inverter Y $inverted
+    $next_si connect $inverted
+    dict set touched [$link getName] $link
+    lappend inverters $inverter
+    set chain_lines [linsert $chain_lines [expr {$position + 1}] "  [$flop getName] $parity"]
+    for {set line $position} {$line >= 0} {incr line -1} {
+        set fields [lindex $chain_lines $line]
+        if {[lindex $fields 0] eq "chain"} {
+            lset chain_lines $line [format "chain %d %d %d" $chain [expr {[lindex $fields 2] + 1}] [lindex $fields 3]]
+            break
+        }
+    }
+    puts "patch: bit $bit joins chain $chain after [lindex [lindex $chain_lines $position] 0], [format %.1f [expr {$distance / 1000.0}]] um from the root register"
 }
 set chain_file [open $layout_dir/scan_chains.txt w]
 puts $chain_file [join $chain_lines \n]
@@ -277,6 +335,7 @@ foreach entry [split $patch_text \n] {
     }
     lassign [lindex $entry 0] name master pins
     set inst [new_inst step_limit_cell[string trim $name _] $master]
+    set patch_pins([$inst getName]) $pins
     foreach {pin net_name} $pins {
         if {[info exists edge($net_name)]} {
             set net $edge($net_name)
@@ -295,73 +354,58 @@ foreach entry [split $patch_text \n] {
 puts "patch: $cell_count logic cells and [llength $flops] register bits added"
 
 # placement
-# Each new cell starts at the centre of the cells that it connects to, over the signal nets only, and
-# the detailed placer moves it to free sites with every other cell locked.
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# A patch cell that feeds one lane's compare alone starts at that lane's flight limit bit, and every
+# other one, the register bits and scan inverters among them, beside the root register. The detailed
+# placer then moves them to free sites with every start cell locked.
+for {set lane 0} {$lane < 4} {incr lane} {
+    set anchor($lane) [center [lindex $limit_flops $lane]]
 }
 
-# The register bits stay beside the root register, on the same short clock net.
-set sum_x 0
-set sum_y 0
-for {set bit 0} {$bit < 10} {incr bit} {
-    lassign [center [find_inst "u_intake.root\[$bit\]\$_DFF_P_"]] x y
-    incr sum_x $x
-    incr sum_y $y
+# outputs that each patch cell reaches
+set sinks [dict create]
+dict for {name pins} [array get patch_pins] {
+    foreach {pin net_name} $pins {
+        if {[[[[find_inst $name] findITerm $pin] getMTerm] getIoType] eq "INPUT"} {
+            dict lappend sinks $net_name $name
+        }
+    }
 }
-set located [dict create]
-foreach flop $flops {
-    dict set located [$flop getName] [list [expr {$sum_x / 10}] [expr {$sum_y / 10}]]
-}
-for {set pass 0} {$pass < 6} {incr pass} {
-    foreach inst $added {
-        if {$inst in $flops} {
+proc reaches {name} {
+    if {[info exists ::reach($name)]} {
+        return $::reach($name)
+    }
+    set found {}
+    foreach {pin net_name} $::patch_pins($name) {
+        if {[[[[find_inst $name] findITerm $pin] getMTerm] getIoType] ne "OUTPUT"} {
             continue
         }
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net eq $clock_net || $net eq $scan_enable_net} {
-                continue
-            }
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst eq $inst} {
-                    continue
-                }
-                if {[lsearch -exact $added $other_inst] >= 0 && ![dict exists $located [$other_inst getName]]} {
-                    continue
-                }
-                lassign [center $other_inst] x y
-                incr sum_x $x
-                incr sum_y $y
-                incr count
+        if {[regexp {^limit_reached\[([0-9])\]$} $net_name -> lane]} {
+            lappend found $lane
+        } elseif {[string match limit_d* $net_name]} {
+            lappend found intake
+        } elseif {[dict exists $::sinks $net_name]} {
+            foreach sink [dict get $::sinks $net_name] {
+                lappend found {*}[reaches $sink]
             }
         }
-        if {$count > 0} {
-            dict set located [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-        }
     }
-    foreach inst $added {
-        if {[dict exists $located [$inst getName]]} {
-            lassign [dict get $located [$inst getName]] x y
-            $inst setLocation $x $y
-        }
-    }
-}
-foreach inst $added {
-    if {![dict exists $located [$inst getName]]} {
-        error "[$inst getName] connects to no placed cell"
-    }
-    $inst setPlacementStatus PLACED
+    set ::reach($name) [lsort -unique $found]
+    return $::reach($name)
 }
 
+set located [dict create]
+foreach inst $added {
+    set name [$inst getName]
+    if {[info exists patch_pins($name)] && [llength [reaches $name]] == 1} {
+        set group [reaches $name]
+    } else {
+        set group intake
+    }
+    dict set located $name $anchor($group)
+    lassign $anchor($group) x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
 set locked 0
 foreach inst [$block getInsts] {
     if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -370,6 +414,40 @@ foreach inst [$block getInsts] {
     }
 }
 puts "patch: $locked start cells locked"
+detailed_placement
+
+# repair of the new logic
+# Start cells and nets are barred, so that buffering on the limit's long nets reaches only what the
+# patch brought.
+set barred_nets {}
+foreach net [$block getNets] {
+    if {![string match step_limit_* [$net getName]] && ![$net isDoNotTouch]} {
+        lappend barred_nets $net
+        $net setDoNotTouch 1
+    }
+}
+set barred_insts {}
+foreach inst [$block getInsts] {
+    if {$inst ni $added && ![$inst isDoNotTouch]} {
+        lappend barred_insts $inst
+        $inst setDoNotTouch 1
+    }
+}
+set before_repair [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_design
+foreach inst $barred_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $barred_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [lrange [$block getInsts] $before_repair end] {
+    lappend added $inst
+    dict set located [$inst getName] [center $inst]
+    puts $report "added [$inst getName] [[$inst getMaster] getName]"
+}
+puts "patch: [expr {[llength [$block getInsts]] - $before_repair}] cells added by repair"
 detailed_placement
 check_placement
 foreach inst $added {
@@ -387,17 +465,19 @@ foreach inst $added {
 global_connect
 
 # routing
-# Every touched net, the root gate's clock and the scan enable among them, loses its wires and is
-# routed again.
-set rerouted 0
+# New nets are routed from scratch. Start nets that gained or lost a pin keep their wires, which the
+# router extends to the new pins and trims, so that the wires around them stay where they were.
+set routed_new 0
+set extended 0
 dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {[string match step_limit_* $name]} {
+        incr routed_new
+    } else {
+        incr extended
     }
     puts $report "rerouted $name"
-    incr rerouted
 }
-puts "patch: $rerouted nets to route again"
+puts "patch: $routed_new new nets to route, $extended start nets to extend"
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/5_route_drc.rpt -verbose 1
 check_antennas -report_file $layout_dir/5_route_antenna.rpt

@@ -50,5 +50,12 @@ check floorplan_bad make layout-check-bad THREADS="$threads"
 check equivalence_placed make equiv-placed THREADS="$threads"
 check signoff_early signoff run signoff/rtu.toml --early build/layout/4_place.def -j "$threads" --out build/signoff/ci_early
 
+# release 1.3: the patched copy's model, bench and synthesis
+check eco_bench make eco-bench
+check eco_bench_bad make eco-bench-bad
+check eco_signoff_function make eco-signoff-function THREADS="$threads"
+check eco_xcheck make eco-xcheck
+check eco_synthesis make eco-synth THREADS="$threads"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
