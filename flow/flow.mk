@@ -255,16 +255,19 @@ $(reserved_filled): $(LAYOUT_DIR)/6_final.odb flow/reserved_fill.tcl flow/reserv
 $(RESERVED_DIR)/6_final_filled_x2.spef: $(reserved_filled) scripts/double_coupling.py
 	python3 scripts/double_coupling.py $< $@ --nets $(@D)/fill_coupling.tsv
 
-# $(call reserved_timing,SETUP_SPEFS,HOLD_SPEF,FILL_NETS,NAME): the first setup SPEF is the one judged
-reserved_timing = $(layout_env) SETUP_SPEFS="$(1)" HOLD_SPEF=$(2) FILL_NETS=$(3) REPORT=$(RESERVED_DIR)/$(4)_timing.rpt \
-	$(call pnr_run,flow/reserved_timing.tcl,$(RESERVED_DIR)/timing_$(4).log)
+# $(call reserved_timing,SETUP_SPEFS,HOLD_SPEF,FILL_NETS,NAME): the first setup SPEF is the one judged.
+# Each corner is timed in a session of its own, SS first, whose report the FF session adds to.
+reserved_timing = $(layout_env) SETUP_SPEFS="$(1)" FILL_NETS=$(3) REPORT=$(RESERVED_DIR)/$(4)_timing.rpt CORNER=ss \
+	$(call pnr_run,flow/reserved_timing.tcl,$(RESERVED_DIR)/timing_$(4)_ss.log); \
+	$(layout_env) HOLD_SPEF=$(2) REPORT=$(RESERVED_DIR)/$(4)_timing.rpt CORNER=ff \
+	$(call pnr_run,flow/reserved_timing.tcl,$(RESERVED_DIR)/timing_$(4)_ff.log)
 
 .PHONY: reserved-timing reserved-timing-bad
 
 reserved-timing: $(RESERVED_DIR)/6_final.spef $(RESERVED_DIR)/6_final_filled_x2.spef
 	$(call reserved_timing,$<,$<,,unfilled)
 	$(call reserved_timing,$(word 2,$^) $(reserved_filled),$(reserved_filled),$(RESERVED_DIR)/fill_coupling.tsv,filled)
-	@grep -h '^timing:' $(RESERVED_DIR)/timing_unfilled.log $(RESERVED_DIR)/timing_filled.log \
+	@grep -h '^timing:' $(addprefix $(RESERVED_DIR)/timing_,unfilled_ss.log unfilled_ff.log filled_ss.log filled_ff.log) \
 	    | tee $(RESERVED_DIR)/summary.txt
 	@awk '$$2 == "setup" && $$4 == "6_final_filled_x2.spef:" { found = 1; if ($$6 < 0) late = 1 } \
 	    END { exit !found || late }' $(RESERVED_DIR)/summary.txt \

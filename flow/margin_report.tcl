@@ -15,10 +15,39 @@ read_db $layout_dir/6_final.odb
 foreach lib [concat $corner_libs($corner) $macro_libs] {
     read_liberty $lib
 }
+set ::clock_tree_built 1
+set constraints_copy $report_dir/constraints_$corner.sdc
+
+# register that the port delays count from, as the constraints in force name it, against the mean
+proc port_reference {spef} {
+    write_sdc -no_timestamp $::constraints_copy
+    set file [open $::constraints_copy]
+    set text [read $file]
+    close $file
+    if {![regexp {\-reference_pin \[get_pins (\{[^\}]*\}|\S+)\]} $text -> word]} {
+        error "the constraints name no reference register for the ports"
+    }
+    set name [lindex $word 0]
+    set reference [get_pins $name]
+    set arrival [expr {([get_property $reference arrival_min_rise] + [get_property $reference arrival_max_rise]) / 2}]
+    puts [format "margin: ports on %s count from %s, %+.1f ps from the mean" [file tail $spef] $name \
+        [expr {$arrival - [mean_clock_arrival clk]}]]
+}
+
+# The constraints resolve the mean once, when they are read. Each later extraction reads them again,
+# and then itself once more, as sign-off does, so that no load is kept from the reading before.
+proc read_extraction {spef} {
+    read_spef $spef
+    read_sdc $::sdc_file
+    read_spef $spef
+    port_reference $spef
+}
+
 # The port budgets follow the clock arrivals of the built tree, so the wires come before the constraints.
 read_spef $::env(SPEF)
-set ::clock_tree_built 1
 read_sdc $sdc_file
+read_spef $::env(SPEF)
+port_reference $::env(SPEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -200,7 +229,7 @@ if {$corner eq "ss"} {
     # setup with a wire on every reserved M7 track, its coupling counted twice
     # The fill nets are not in the database, so the timer's warning on each of them is silenced.
     suppress_message STA 1650
-    read_spef $::env(FILLED_SPEF)
+    read_extraction $::env(FILLED_SPEF)
     set filled_paths [worst_paths max 10]
     write_paths $report_dir/setup_filled.tsv $filled_paths max
     report_paths $report_dir/setup_filled.rpt max 10 "Setup at SS on [file tail $::env(FILLED_SPEF)], 10 worst endpoints"
@@ -208,7 +237,7 @@ if {$corner eq "ss"} {
 
     # the same endpoints on the block's own extraction
     set ends [lmap path $filled_paths { get_full_name [$path pin] }]
-    read_spef $::env(SPEF)
+    read_extraction $::env(SPEF)
     set file [open $report_dir/setup_filled_own.tsv w]
     puts $file [join {end slack_ps} \t]
     foreach end $ends {
