@@ -76,6 +76,37 @@ margin-report: $(MARGIN_DIR)/summary.txt
 	@grep -h '^margin:' $(MARGIN_DIR)/margin_ss.log $(MARGIN_DIR)/margin_ff.log
 	@echo "summary in $(MARGIN_DIR)/summary.txt"
 
+# margin report against reserved-timing
+# Both time setup at SS with the reserved tracks filled and the coupling counted twice. They must count
+# the port budgets from the same register, at that extraction's mean clock arrival, and read the same
+# slack at each endpoint that both list, the path from PORT_AGREEMENT_PORT among them.
+PORT_AGREEMENT_PORT ?= disp_header[0]
+PORT_AGREEMENT_PS   ?= 0.2
+reserved_filled_log  = $(RESERVED_DIR)/timing_filled_ss.log
+port_agreement = python3 scripts/port_agreement.py --margin $(1) --reserved $(reserved_filled_log) \
+	--extraction $(notdir $(margin_filled_spef)) --port '$(PORT_AGREEMENT_PORT)' --tolerance $(PORT_AGREEMENT_PS)
+
+.PHONY: port-agreement port-agreement-bad
+
+port-agreement: $(margin_ss)
+	@test -f $(reserved_filled_log) || { echo "port-agreement: no $(reserved_filled_log), which make reserved-timing writes"; exit 1; }
+	@test $(reserved_filled_log) -nt flow/reserved_timing.tcl || { echo "port-agreement: $(reserved_filled_log) is older than its script"; exit 1; }
+	$(call port_agreement,$(MARGIN_DIR)) > $(MARGIN_DIR)/port_agreement.txt; status=$$?; \
+	    cat $(MARGIN_DIR)/port_agreement.txt; exit $$status
+
+# A copy of the margin report that keeps the register found on the block's own extraction for the
+# filled one, as the report did before it read the constraints again, must be seen apart.
+port-agreement-bad: $(margin_ss)
+	@mkdir -p $(MARGIN_DIR)/bad
+	cp flow/settings.tcl $(MARGIN_DIR)/bad/settings.tcl
+	sed '/^    read_sdc \$$::sdc_file$$/d' flow/margin_report.tcl > $(MARGIN_DIR)/bad/margin_report.tcl
+	@! cmp -s flow/margin_report.tcl $(MARGIN_DIR)/bad/margin_report.tcl
+	$(margin_env) REPORT_DIR=$(MARGIN_DIR)/bad CORNER=ss FILLED_SPEF=$(margin_filled_spef) \
+	    $(call pnr_run,$(MARGIN_DIR)/bad/margin_report.tcl,$(MARGIN_DIR)/bad/margin_ss.log)
+	@if $(call port_agreement,$(MARGIN_DIR)/bad) > $(MARGIN_DIR)/bad/port_agreement.txt; then \
+	    echo "port-agreement-bad: the two scripts were taken to agree"; exit 1; fi
+	@grep '^FAIL' $(MARGIN_DIR)/bad/port_agreement.txt
+
 # area by class
 # The report reads the final DEF and depends on it, not on the database, so a finished layout such as
 # a release's is read as it stands and no stage is asked for. AREA_DIR takes the report elsewhere
