@@ -10,7 +10,15 @@ through sign-off. R29 to R34 come from a reading of the lane context store of
 release 1.2 by a reviewer who had no part in it, with the requirements, the
 specification and the change in hand, before its RTL was frozen. R35 sums up
 a second such reading, of the change that gave each lane one clock gate for
-its stages.
+its stages. R36 to R44 come from a reading of release 1.3's step limit, a field
+of the configuration packet, by a reviewer who had no part in it, with the
+requirements, the specification, the interface and the RTL patch in hand. The
+reviewer worked the five cases asked (a limit of 1, the limit on a pop that
+would restart at the root, a lowered limit between frames, a reset with a
+lowered limit, and scan shift) cycle by cycle, in a directed bench in both
+simulators for the first four and by reading for the fifth. The first version
+of the ECO stage was committed while this reading was still going on; R37
+changed it afterwards.
 
 A finding is high where its case gives a wrong result, a hang or a missed
 target, medium where it costs margin or needs a rule that the plan lacked, and
@@ -429,3 +437,89 @@ gave.
        costs about 1.6 mW on the workload against a gate for each stage.
      - Run 29, trials e and f (99,966 placed cells); the bench and the lane
        lock-step check on both trials; the sign-off of release 1.2.
+   * - R36
+     - High
+     - The patch changed only the RTL. The model kept its fixed limit and
+       release 1.2's testbench sends random bits above the root field of a
+       configuration packet, so on the patched RTL it set random limits that
+       the model did not know. ``frame`` and ``reset_mid`` passed only
+       because every drawn limit was above every walk, and ``step_limit``
+       sent no configuration packet at all. The lane lock-step bench left
+       the new input unconnected and failed at cycle 40.
+     - The model, the case generator and the testbench get patches of their
+       own: every frame carries a limit, the testbench sends it with the root
+       and returns to 4,096 at reset, and directed, step_limit, reset_mid and
+       workload gain frames at lowered limits.
+     - ``make eco-bench`` (every run in both simulators on the patched copy,
+       with the patched model's unit tests) and ``make eco-bench-bad``
+       (release 1.2's RTL fails the directed run), both in CI; run 34.
+   * - R37
+     - High
+     - All 12 register bits went into the chain of the root register, which
+       then held 340 flops against 328 and 329 in the others. The
+       requirements ask for balanced chains, and the project's floorplan
+       check refuses chains that differ by more than one flop.
+     - Each bit joins its own chain of 328 flops, after the chain's flop
+       whose clock comes least ahead of the root register's, through a
+       buffer of its own, and with an inverter after it so that the chain
+       keeps its polarity.
+     - ``make eco-checks`` (``scan-sim`` on the ECO netlist, 100 chains of 328
+       or 329 flops, all shifting correctly) and the frozen check; run 34.
+   * - R38
+     - High
+     - The change takes the block over the limit of 100,000 placed cells,
+       and a cheaper design gives the same behaviour at the ports: the
+       scheduler starts a new ray's count at 4,096 minus the limit, so that
+       the lanes keep their fixed compares. The reviewer simulated it against
+       the patch, with every port transfer on the same edge.
+     - Not taken. In the flat netlist the scheduler's new-ray select of the
+       count no longer stands as a net: synthesis folded it into the
+       lane-select gates of each bit and into the synchronous clears of
+       other fields, so the ECO would have to rebuild that select from the
+       grant logic. Counted the way run 34 counts the patch, the variant
+       still needs the 12 register bits, their reset gates, 12 select gates
+       and the same scan overhead, about 70 cells, so it too ends over the
+       limit. The miss stands listed with its figure and cause.
+     - Run 34, cells by kind.
+   * - R39
+     - Low
+     - The interface's Scan section did not say that a reset must follow a
+       scan shift before functional traffic. The specification relied on it
+       for the limit register.
+     - Both documents now say it: after a shift the block needs a reset,
+       which restores root 0 and the limit 4,096.
+     - RTU interface, section Scan.
+   * - R40
+     - Low
+     - The ordering table had no row for a ray taken at the edge after a
+       configuration packet.
+     - A row says that such a ray walks with the packet's root and limit.
+     - RTU interface, ordering table; the directed run's first ray after a
+       limit-only packet.
+   * - R41
+     - None
+     - A configuration packet taken at reset edge k loads the register at
+       k+1, so for one cycle under reset it holds the packet's limit before
+       reset reloads 4,095. No lane holds a ray then.
+     - None.
+     - The reviewer's directed bench, both simulators.
+   * - R42
+     - None
+     - The limit's path from the intake through the adder and across the
+       block to the four compares was not timed when the change was read.
+     - Timed on the ECO database.
+     - Run 34: worst setup through the new logic at SS.
+   * - R43
+     - None
+     - The root register's gate drives 22 flops after the change against
+       10 before, on a tree built for 10.
+     - The new bits stand beside the root register. Its gate's sink slew and
+       the new scan links' hold at FF are in run 34.
+     - Run 34 and the sign-off of the ECO configuration.
+   * - R44
+     - None
+     - The limit test is an equality, so a count already above the limit,
+       possible only from a corrupted state such as a shift without a reset,
+       runs on until it wraps and comes round to the limit again.
+     - None beyond R39.
+     - None.

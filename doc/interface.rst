@@ -227,6 +227,8 @@ one ray-store bank                     read it. After the write has waited 4 cyc
 Ray packet for a busy slot             Waits at the port until the slot's result word is taken.
 Node write or configuration while      Waits at the port until no slot is busy.
 rays are in the block
+Ray taken at the edge after a          Walks with that packet's root and step limit, which the block takes
+configuration packet                   at that same edge.
 Hit word and park write of one slot    The park write of a leaf sets the leaf-outstanding bit, and the
                                        leaf word is raised only after that write, so a hit word always
                                        finds the park it answers. A hit word in the same cycle as a
@@ -270,3 +272,6 @@ In ``shift`` mode ``scan_en`` is 1 and ``clk`` runs at 100 MHz. The flops form
 ``scan_out[i]``. The chains are stitched in the layout, so ``scan_out`` is tied
 low in the RTL. The kit's scan flop has only an inverted output, so a chain may
 invert the data that it shifts. In ``func`` mode ``scan_en`` must be 0.
+A shift leaves every register with what was shifted in, so the block needs a
+reset before its first functional transfer after a shift. The reset restores
+the root node 0 and the step limit 4,096.

@@ -408,12 +408,15 @@ reset, which empties the lanes. A ray therefore sees one limit from its first
 step to its finish. The path from the register through the adder to the lanes
 is timed as a single-cycle path like any other; it has no exception.
 
-The 12 flops are scan flops. They join the scan chain that holds the root
-register, as an even number, so the chain keeps its inversion between
-``scan_in`` and ``scan_out``, and the chain stays under 400 flops. After a scan
-shift the register holds what was shifted in, like every other register, and a
-reset is needed before functional use (section Clocking and reset), which
-brings the limit back to 4,096.
+The 12 flops are scan flops. Each joins its own scan chain of 328 flops, which
+then holds 329, so the chains stay balanced. The kit's scan flop inverts, so an
+inverter after each new flop keeps its chain's polarity between ``scan_in``
+and ``scan_out``. The root register's gate sits late on the clock tree, so each
+new flop goes in after the chain's flop whose clock comes least ahead of it and
+takes its scan input through a buffer of its own, and the hold repair adds what
+the link still needs. After a scan shift the register holds what was shifted
+in, like every other register, and a reset is needed before functional use
+(RTU interface, section Scan), which brings the limit back to 4,096.
 
 Release 1.3 makes this change as a functional ECO on release 1.2's routed
 database (section RTL freeze). The ECO adds the 12 flops, the adder, the four

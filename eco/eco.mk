@@ -50,12 +50,12 @@ $(ECO_PATCH_DIR)/cells.tcl: $(ECO_PATCH_DIR)/patch.sha256
 	python3 eco/patch_cells.py $(ECO_PATCH_DIR)/patch.v $@
 
 $(ECO_LAYOUT)/5_route.sha256: $(START_LAYOUT)/6_final.odb $(ECO_PATCH_DIR)/cells.tcl FORCE
-	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $(START_LAYOUT)/6_final.odb $(START_LAYOUT)/scan_chains.txt \
+	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $(START_LAYOUT)/6_final.odb $(START_LAYOUT)/6_final.spef $(START_LAYOUT)/scan_chains.txt \
 	    $(ECO_PATCH_DIR)/cells.tcl $(layout_common) eco/step_limit_eco.tcl; })
 
 $(ECO_LAYOUT)/5_route.odb: $(ECO_LAYOUT)/5_route.sha256
 	LAYOUT_DIR=$(ECO_LAYOUT) SDC=$(LAYOUT_SDC) THREADS=$(THREADS) START_DB=$(START_LAYOUT)/6_final.odb \
-	    START_CHAINS=$(START_LAYOUT)/scan_chains.txt PATCH_CELLS=$(ECO_PATCH_DIR)/cells.tcl \
+	    START_SPEF=$(START_LAYOUT)/6_final.spef START_CHAINS=$(START_LAYOUT)/scan_chains.txt PATCH_CELLS=$(ECO_PATCH_DIR)/cells.tcl \
 	    $(call pnr_run,eco/step_limit_eco.tcl,$(ECO_LAYOUT)/5_route.log)
 	@grep -E '^patch:' $(ECO_LAYOUT)/5_route.log
 	@grep -E 'Number of violations' $(ECO_LAYOUT)/5_route.log | tail -1

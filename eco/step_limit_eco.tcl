@@ -9,6 +9,7 @@ file mkdir $layout_dir
 
 set start_db [setting_from_env START_DB build/layout/6_final.odb]
 set start_chains [setting_from_env START_CHAINS build/layout/scan_chains.txt]
+set start_spef [setting_from_env START_SPEF build/layout/6_final.spef]
 set patch_cells [setting_from_env PATCH_CELLS build/eco/patch/cells.tcl]
 
 # design
@@ -26,9 +27,13 @@ read_sdc $sdc_file
 source $rc_script
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner $corners {
+    read_spef -corner $corner $start_spef
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set report [open $layout_dir/eco_changes.txt w]
 puts $report "# step-limit ECO on $start_db: kind, cell or net, master"
 
@@ -81,6 +86,13 @@ proc connect {inst pin net} {
 
 set added {}
 set touched [dict create]
+
+# The root register's clock arrival is taken before its gate gains the new bits.
+proc clock_arrival {inst} {
+    return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_min_rise]
+}
+set root_arrival [clock_arrival [find_inst {u_intake.root[0]$_DFF_P_}]]
+puts [format "patch: root register clocked at %.1f ps, early arrival" $root_arrival]
 
 # fillers
 # They go now and come back in the finish stage, around the new cells.
@@ -229,9 +241,11 @@ for {set bit 0} {$bit < 12} {incr bit} {
 }
 
 # scan chains
-# Each bit joins its own chain of the even length, so the chains stay balanced. An inverter after
-# the new flop keeps the chain's polarity, and the flop goes in after the chain's flop nearest to
-# the root register.
+# Each bit joins its own chain of the even length, so the chains stay balanced, and an inverter after
+# it keeps the chain's polarity. The root register's gate is late on the tree, so a link into a new
+# bit from an early flop needs hold delay in shift. The bit therefore goes in after the flop whose
+# clock at FF comes least ahead of the root register's, with each um of distance counted as 0.5 ps,
+# and takes the link through a buffer of its own, on which the hold repair can add more.
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -277,10 +291,13 @@ for {set position 0} {$position < [llength $chain_lines]} {incr position} {
     if {$next eq "" || [lindex $next 0] eq "chain"} {
         continue
     }
-    lassign [center [find_inst [lindex $fields 0]]] x y
+    set flop [find_inst [lindex $fields 0]]
+    lassign [center $flop] x y
     set distance [expr {hypot($x - [lindex $anchor(intake) 0], $y - [lindex $anchor(intake) 1])}]
-    if {$distance < $best_distance} {
-        set best_distance $distance
+    set ahead [expr {max(0.0, $root_arrival - [clock_arrival $flop])}]
+    set score [expr {$ahead + 0.5 * $distance / $dbu}]
+    if {$score < $best_distance} {
+        set best_distance $score
         set best_position $position
     }
 }
@@ -301,8 +318,12 @@ foreach entry [lsort -integer -decreasing -index 2 $chosen] flop [lreverse $flop
     set link [$next_si getNet]
     set parity [lindex $next_line end]
     $next_si disconnect
-    connect $flop SI $link
     set bit [lsearch -exact $flops $flop]
+    set delay [new_inst step_limit_scan_delay_$bit BUFx2_ASAP7_75t_L]
+    connect $delay A $link
+    set delayed [new_net step_limit_scan_in_$bit]
+    connect $delay Y $delayed
+    connect $flop SI $delayed
     set inverter [new_inst step_limit_scan_inverter_$bit INVx1_ASAP7_75t_L]
     connect $inverter A $edge(limit_n\[$bit\])
     set inverted [new_net step_limit_scan_$bit]
@@ -318,7 +339,7 @@ foreach entry [lsort -integer -decreasing -index 2 $chosen] flop [lreverse $flop
             break
         }
     }
-    puts "patch: bit $bit joins chain $chain after [lindex [lindex $chain_lines $position] 0], [format %.1f [expr {$distance / 1000.0}]] um from the root register"
+    puts "patch: bit $bit joins chain $chain after [lindex [lindex $chain_lines $position] 0], score [format %.1f $distance] ps"
 }
 set chain_file [open $layout_dir/scan_chains.txt w]
 puts $chain_file [join $chain_lines \n]
@@ -417,31 +438,21 @@ puts "patch: $locked start cells locked"
 detailed_placement
 
 # repair of the new logic
-# Start cells and nets are barred, so that buffering on the limit's long nets reaches only what the
-# patch brought.
-set barred_nets {}
+# Start cells and nets are barred for good, so that this stage's buffering and the later stages'
+# repairs reach only what the patch brought, and release 1.2's netlist stays as it was around it.
 foreach net [$block getNets] {
-    if {![string match step_limit_* [$net getName]] && ![$net isDoNotTouch]} {
-        lappend barred_nets $net
+    if {![string match step_limit_* [$net getName]] && ![$net isSpecial]} {
         $net setDoNotTouch 1
     }
 }
-set barred_insts {}
 foreach inst [$block getInsts] {
-    if {$inst ni $added && ![$inst isDoNotTouch]} {
-        lappend barred_insts $inst
+    if {$inst ni $added} {
         $inst setDoNotTouch 1
     }
 }
 set before_repair [llength [$block getInsts]]
 estimate_parasitics -placement
 repair_design
-foreach inst $barred_insts {
-    $inst setDoNotTouch 0
-}
-foreach net $barred_nets {
-    $net setDoNotTouch 0
-}
 foreach inst [lrange [$block getInsts] $before_repair end] {
     lappend added $inst
     dict set located [$inst getName] [center $inst]
@@ -454,7 +465,7 @@ foreach inst $added {
     lassign [center $inst] x y
     lassign [dict get $located [$inst getName]] want_x want_y
     puts $report [format "placed %s %.3f %.3f, %.1f um from its start" [$inst getName] \
-        [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {hypot($x - $want_x, $y - $want_y) / 1000.0}]]
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {hypot($x - $want_x, $y - $want_y) / $dbu}]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -493,3 +504,8 @@ foreach corner $corners {
         puts [format "patch: worst %s slack at %s: %.1f ps" $delay $corner [get_property $path slack]]
     }
 }
+set timing_report $layout_dir/5_route_timing.rpt
+report_checks -path_delay max -corner ss -through [get_nets step_limit_*] -group_path_count 8 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $timing_report
+report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 1 >> $timing_report
