@@ -13,6 +13,10 @@ eco_copied    := Makefile design.json rtl tb model tests tools constraints scrip
 eco-help:
 	@echo "make eco-src          $(ECO_SRC): the sources with the patches of eco/ applied"
 	@echo "make eco-synth        synthesis of the patched RTL in $(ECO_DIR)/build/synth"
+	@echo "make eco-layout       the ECO on release 1.2's final database, to $(ECO_DIR)/layout/6_final.gds"
+	@echo "make eco-report       setup and hold through the new logic on the ECO's database"
+	@echo "make eco-checks       the project's own checks on the ECO's layout and patched RTL"
+	@echo "make eco-signoff      the checks, then sign-off of signoff/rtu_eco.toml"
 
 $(ECO_DIR)/src.sha256: FORCE
 	$(call write_stamp,{ find $(eco_copied) -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $(ECO_PATCHES); })
@@ -66,6 +70,14 @@ eco-patch: $(ECO_LAYOUT)/5_route.odb
 # 21 ps, and sizing a locked start cell would have to move it.
 eco-layout: $(ECO_LAYOUT)/5_route.odb
 	ECO_SETUP_MARGIN=20.4 $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/5_route.odb gds
+
+# paths through the new logic on the final database
+.PHONY: eco-report
+eco-report: eco-layout
+	@mkdir -p $(ECO_DIR)/report
+	LAYOUT_DIR=$(ECO_LAYOUT) SDC=$(LAYOUT_SDC) THREADS=$(THREADS) REPORT=$(ECO_DIR)/report/paths.rpt \
+	    $(call pnr_run,eco/step_limit_report.tcl,$(ECO_DIR)/report/report.log)
+	@grep '^eco report:' $(ECO_DIR)/report/report.log | tee $(ECO_DIR)/report/summary.txt
 
 # checks and sign-off
 # The project's own checks run on the ECO's layout and on the patched RTL, and sign-off runs its own
