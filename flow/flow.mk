@@ -218,7 +218,9 @@ layout-check-routed-bad: $(LAYOUT_DIR)/6_final.odb
 
 # sign-off
 # From a clean checkout this builds every stage to the GDS, runs the project's own layout checks,
-# writes the IR feed points and then the whole sign-off, which takes 20 minutes or more.
+# writes the IR feed points and then the whole sign-off of release 1.2's database. It then does the
+# same for the step-limit ECO on that database (eco/eco.mk), with its own configuration. Each
+# sign-off takes an hour or more; with --out, give the ECO's run its own folder in ECO_SIGNOFF_ARGS.
 # The project's own checks run after the layout, and sign-off runs whatever they found; the target
 # fails at the end if any of them failed.
 # The run's figures are compared with runs/signoff.csv. After a change that moves them on purpose,
@@ -234,6 +236,7 @@ signoff:
 	done; \
 	python3 scripts/vt_share.py $(LAYOUT_DIR)/6_final.def || failed=1; \
 	signoff run signoff/rtu.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) eco-signoff ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || failed=1; \
 	exit $$failed
 
 # timing with the top's wires on the reserved M7 tracks
