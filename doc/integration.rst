@@ -270,6 +270,13 @@ at their first transition index (0 ps), and it is derated. Sign-off puts a BUFx4
 in front of each input, ``clk`` included, and its means show how much a slower
 edge at ``clk`` adds: 23.7 ps at SS, 14.5 ps at TT and 9.5 ps at FF over the
 flops' means of the first row. In release 1.1 it added 5.5, 4.0 and 3.2 ps.
+The difference is the wire from the pin: the tree builder put release 1.2's
+root buffer 64.5 um into the die, where release 1.1's stood beside the pin, so
+the BUFx4 drives about 10.5 fF of clock wire instead of 0.5 fF (RTU runs, run
+35). Moving the root beside the pin takes the share back to release 1.1's.
+That is a clock-tree change, which moves every clock path and port arc of the
+hand-off views, so releases 1.2 and 1.3 keep the tree as it is and the top
+balances to their means.
 The means are those of the sign-off timing of the record run, read as in
 release 1.1. The release sign-off of release 1.2 read a clock skew of 45.6 ps
 and a port skew of 18.0 ps, with the intake's second entry taken as its listed
@@ -530,14 +537,21 @@ layout of run 29 reads +32.3 ps with the tracks empty, +29.9 ps with them
 filled and +21.0 ps with the coupling counted twice. In release 1.1 the last
 case read +10.8 ps, on a path from lane 2's return FIFO.
 
-With the BUFx4 in front, the port path from ``disp_header[0]`` follows at
-+21.1 ps with the coupling counted twice (``make reserved-timing``), and it is
-the worst setup path at sign-off, at +40.3 ps on the block's extraction.
-``make margin-report`` reads the same path at +6.6 ps with the coupling counted
-twice and +37.4 ps without. Its session takes another register as the
-reference of the port delays (``g_lane[1].u_lane.recip_4[21]``), which the
-filled clock tree reaches 14.5 ps later than the one of ``make
-reserved-timing``, and the port's slack moves by the same amount. The port
+With the BUFx4 in front and the coupling counted twice, the port path from
+``disp_header[0]`` to the intake's ready gate reads +15.0 ps in release 1.2 and
++15.5 ps in release 1.3, and it is then the worst setup path at SS. On the
+block's own extraction it is the worst path at sign-off, at +40.3 ps. Release
+1.2's notes gave +21.1 ps from ``make reserved-timing`` and +6.6 ps from
+``make margin-report``. Both scripts took the wrong register as the reference
+of the port budgets: sign-off counts them from the register at the mean clock
+arrival of the tree that it times, while the margin report kept the register
+found on the block's own extraction (8.5 ps late on the filled one) and
+reserved-timing found its register before reading any extraction. Both now
+read the constraints again after each extraction, and ``make
+port-agreement`` holds them to one register (RTU runs, run 35). With the
+reference right, the path figure above with the tracks filled and the coupling
+counted twice is +15.0 ps for release 1.2, and the +21.0 ps given for that
+case earlier in this section was read against the early register. The port
 budgets count from the mean arrival, so the room at this port depends on how
 the top's timing places that mean. The figure through the model (section Port
 timing) does not depend on it.

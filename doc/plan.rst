@@ -419,18 +419,33 @@ in, like every other register, and a reset is needed before functional use
 (RTU interface, section Scan), which brings the limit back to 4,096.
 
 Release 1.3 makes this change as a functional ECO on release 1.2's routed
-database (section RTL freeze). The ECO adds the 12 flops, the adder, the four
-compares and their buffers, and removes the constant compares that are left
-with no load. Estimate before the ECO: about 12 flops, 15 cells of adder and 18
-cells of compare for each lane, against about 6 cells for each lane's constant
-compares, so some 90 cells more. Release 1.2 had 99,966 placed cells, 34 under
-the specification's limit of 100,000, so the change takes the block over the
-limit by about 60 cells; the ECO moves no start cell and removes none that
-the change leaves in use, so that excess stands as a listed miss with its
-figure. The compare sits behind the count adder of cycle 2, whose end had at
-least 273 ps of setup slack at SS in release 1.2, and the limit's path crosses
-the block from the intake to the lanes from a register that changes only
-between frames.
+database (section RTL freeze). The patch logic (the reset gates of the register,
+the adder and the four compares) is mapped on its own, and the ECO puts it into
+free rows with every start cell locked, removes the constant compares that lose
+their load, and routes the new nets and extends the start nets that gained a
+pin. The release's own ECO, reserved-track and finish stages then run on the
+result, with release 1.2's cells and nets barred to their repairs. The change
+costs 173 cells and frees 39 (RTU runs, run 34):
+
+====================================================  =====
+Cells                                                 Count
+====================================================  =====
+Patch logic: 12 reset gates, adder and four compares  116
+Register bits (scan flops)                            12
+Scan inverters and link buffers, 12 of each           24
+Reset buffer and slew buffers on the limit's nets     9
+Hold buffers on the new scan links                    12
+Constant compares removed                             -39
+====================================================  =====
+
+Release 1.2 had 99,966 placed cells, 34 under the specification's limit of
+100,000. Release 1.3 has 100,100, over the limit by 100 cells, all of them the
+change's own; no start cell is moved, resized or removed to make room, and the
+excess stands as a listed miss. The scheduler-side variant that keeps the lanes'
+fixed compares (RTU design review, R38) was not taken: in the flat netlist its
+select no longer exists as a net, and by the same count it would still end over
+the limit. The worst setup path through the new logic at SS is +199.7 ps, and
+from the register +323.1 ps, on the block's own extraction.
 
 Stack order
 ~~~~~~~~~~~
@@ -1048,6 +1063,17 @@ clone of the release commit with an empty build folder it gave SIGNOFF PASS
 for release 1.0 (RTU runs, run 18) and SIGNOFF PASS with the release bars for
 release 1.1 (RTU runs, run 27) and release 1.2 (RTU runs, run 32).
 
+Release 1.3's patched copy has checks of its own. Its model passes its unit
+tests with the limit as a parameter, and its testbench sends each frame's limit
+in every configuration packet; the copy's case generator adds frames at lowered
+limits to directed, step_limit, reset_mid and workload and keeps every frame of
+release 1.2's cases unchanged. Every bench run passes on the patched RTL in both
+simulators (``make eco-bench``), and the directed run fails on release 1.2's RTL
+(``make eco-bench-bad``). The ECO's layout passes the floorplan, scan, reset,
+reserved-track and SLVT checks above (``make eco-checks``), and sign-off's
+configuration for release 1.3 holds it to release 1.2's final database with a
+frozen table (RTU runs, run 34).
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -1073,6 +1099,11 @@ Known weaknesses
   fire these two assertions in the reset cycle.
 * The ray-store write check keeps one written bit per row, not per bank.
 * The scan simulation shifts with zero delays and does not test capture.
+* In release 1.3 the lane lock-step check still compares release 1.2's lane;
+  the patched lane, with its new input, is covered by the bench runs only.
+* Release 1.3's cases at lowered limits are generated at build time by the
+  patched generator and compared frame by frame with release 1.2's, so the
+  copy's cases are not committed files.
 * The placed-netlist proof reads the kit's scan flops through a restated copy of
   their Liberty, checked by truth table against the kit's.
 * Hold at FF has 11.7 ps of margin at sign-off in release 1.2 (run 31), but the
