@@ -30,6 +30,12 @@ $(ECO_SRC)/.patched: $(ECO_DIR)/src.sha256
 
 eco-src: $(ECO_SRC)/.patched
 
+# The patched lane at the reset limit against release 1.1's lane, which the check takes from this
+# clone's history.
+.PHONY: eco-unit-lane
+eco-unit-lane: $(ECO_SRC)/.patched
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) unit-lane
+
 eco-synth: $(ECO_SRC)/.patched
 	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) synth
 
@@ -78,6 +84,12 @@ eco-report: eco-layout
 	LAYOUT_DIR=$(ECO_LAYOUT) SDC=$(LAYOUT_SDC) THREADS=$(THREADS) REPORT=$(ECO_DIR)/report/paths.rpt \
 	    $(call pnr_run,eco/step_limit_report.tcl,$(ECO_DIR)/report/report.log)
 	@grep '^eco report:' $(ECO_DIR)/report/report.log | tee $(ECO_DIR)/report/summary.txt
+
+# hand-off views of the ECO's database, with their checks, as release 1.2's
+.PHONY: eco-handoff
+eco-handoff: eco-layout
+	$(eco_make) HANDOFF_DIR=$(ECO_DIR)/handoff MODEL_DIR=$(ECO_DIR)/model_check handoff handoff-check-bad \
+	    handoff-model-check handoff-model-check-bad
 
 # checks and sign-off
 # The project's own checks run on the ECO's layout and on the patched RTL, and sign-off runs its own
