@@ -20,5 +20,7 @@ design["model"] = relocate(design["model"])
 for key in ("inc",):
     design[key] = [relocate(path) for path in design[key]]
     design["bench"][key] = [relocate(path) for path in design["bench"][key]]
+# The bench reads its cases from tests/cases unless told otherwise, and the copy's are its own.
+design["bench"]["plusargs"] = [f"{run} +cases={copy}/tests/cases" for run in design["bench"]["plusargs"]]
 json.dump(design, open(output, "w"), indent=2)
 open(output, "a").write("\n")

@@ -1,6 +1,6 @@
 --- a/tb/rtu_tb.sv
 +++ b/tb/rtu_tb.sv
-@@ -13,6 +13,7 @@ module rtu_tb;
+@@ -13,6 +13,7 @@
    localparam int MAX_ERRORS = 8;
    localparam int WARM_UP_RESULTS = 128;
    localparam int DRAIN_CYCLES = 100;
@@ -8,7 +8,7 @@
  
    // Packet kinds on the dispatcher port
    localparam int PORT_IDLE     = 0;
-@@ -110,13 +111,14 @@ module rtu_tb;
+@@ -110,13 +111,14 @@
    // Case data
    logic [31:0]  count_mem [4];
    logic [63:0]  node_mem  [MAX_TREES * TREE_NODES];
@@ -24,7 +24,7 @@
  
    // Run settings
    string test_name;
-@@ -167,6 +169,11 @@ module rtu_tb;
+@@ -167,6 +169,11 @@
    endfunction
  
    // Case fields
@@ -36,7 +36,7 @@
    function automatic int frame_tree(int frame);
      return int'(frame_mem[frame][95:80]);
    endfunction
-@@ -248,6 +255,10 @@ module rtu_tb;
+@@ -248,6 +255,10 @@
    bit  frame_started;
    int  tree_in_dut;
    int  root_in_dut;
@@ -47,7 +47,7 @@
    int  row_next;
    int  port_kind;
    int  port_ray;
-@@ -256,6 +267,7 @@ module rtu_tb;
+@@ -256,6 +267,7 @@
    bit  dispatch_done;
    bit  first_access_due;
    bit  first_offer;
@@ -55,7 +55,7 @@
  
    // reset
    bit  rst_s0;
-@@ -301,6 +313,7 @@ module rtu_tb;
+@@ -301,6 +313,7 @@
    // counters
    int     rays_taken;
    int     rays_done;
@@ -63,7 +63,7 @@
    int     rays_lost;
    int     leaves_taken;
    int     hits_taken;
-@@ -312,8 +325,8 @@ module rtu_tb;
+@@ -312,8 +325,8 @@
    int     drain_left;
  
    // steady-state window of the workload
@@ -74,7 +74,17 @@
    longint window_start;
    longint window_end;
    longint window_steps;
-@@ -456,6 +469,10 @@ module rtu_tb;
+@@ -353,6 +366,9 @@
+     cycle_limit    = 400000;
+     measure        = 1'b0;
+     case_dir       = {"tests/cases/", test_name};
++    if ($value$plusargs("cases=%s", case_dir)) begin
++      case_dir = {case_dir, "/", test_name};
++    end
+ 
+     case (test_name)
+       "workload": begin
+@@ -456,6 +472,10 @@
      tree_count  = int'(count_mem[0]);
      frame_count = int'(count_mem[1]);
      ray_count   = int'(count_mem[2]);
@@ -85,7 +95,7 @@
  
      for (int stream = 0; stream < 4; stream++) begin
        stream_state[stream] = (32'h9E3779B9 * (seed + 1) + 32'h7F4A7C15 * (stream + 1)) | 32'h1;
-@@ -486,6 +503,10 @@ module rtu_tb;
+@@ -486,6 +506,10 @@
      frame_started = 1'b0;
      tree_in_dut = -1;
      root_in_dut = 0;
@@ -96,7 +106,7 @@
      row_next = 0;
      port_kind = PORT_IDLE;
      port_ray = -1;
-@@ -503,7 +524,7 @@ module rtu_tb;
+@@ -503,7 +527,7 @@
      reset_gap = 0;
      reset_wait = 0;
      resets_done = 0;
@@ -105,7 +115,7 @@
      reset_trigger = 0;
      pulse_kind = -1;
      pulse_chain_left = 0;
-@@ -523,6 +544,7 @@ module rtu_tb;
+@@ -523,6 +547,7 @@
      reuse_slot = -1;
      rays_taken = 0;
      rays_done = 0;
@@ -113,7 +123,7 @@
      rays_lost = 0;
      leaves_taken = 0;
      hits_taken = 0;
-@@ -545,8 +567,8 @@ module rtu_tb;
+@@ -545,8 +570,8 @@
        $display("BENCH FAIL");
        $finish;
      end
@@ -124,7 +134,7 @@
  
      forever #(period_ns / 2.0) clk = ~clk;
    end
-@@ -623,6 +645,9 @@ module rtu_tb;
+@@ -623,6 +648,9 @@
        end
        busy_count = 0;
        root_in_dut = 0;
@@ -134,7 +144,7 @@
  
        // interrupted frame dropped
        if (reset_plan != RESET_NONE && frame_started && frame_now < frame_count) begin
-@@ -657,9 +682,10 @@ module rtu_tb;
+@@ -657,9 +685,10 @@
          if (first_ray_cycle < 0) begin
            first_ray_cycle = cycle;
          end
@@ -146,7 +156,7 @@
        end
        PORT_NODES: begin
          if (busy_count != 0) begin
-@@ -677,6 +703,7 @@ module rtu_tb;
+@@ -677,6 +706,7 @@
            fail($sformatf("configuration taken with %0d rays in the block", busy_count));
          end
          root_in_dut = frame_root(frame_now);
@@ -154,7 +164,7 @@
        end
        default: begin
        end
-@@ -785,6 +812,7 @@ module rtu_tb;
+@@ -785,6 +815,7 @@
      slot_ray[slot] = -1;
      busy_count--;
      rays_done++;
@@ -162,7 +172,7 @@
      last_result_cycle = cycle;
      if (measure && window_start < 0 && rays_done == WARM_UP_RESULTS) begin
        window_start = cycle;
-@@ -804,19 +832,7 @@ module rtu_tb;
+@@ -804,19 +835,7 @@
      return measure && window_start >= 0 && window_end < 0 && cycle > window_start;
    endfunction
  
@@ -183,7 +193,7 @@
    task automatic drive_dispatch();
      int frame_ray;
      int slot;
-@@ -838,10 +854,11 @@ module rtu_tb;
+@@ -838,10 +857,11 @@
        return;
      end
  
@@ -197,7 +207,7 @@
          reserved_owed = 1'b1;
        end
      end else if (chance(STREAM_DISPATCH, disp_gap_pct)) begin
-@@ -863,9 +880,10 @@ module rtu_tb;
+@@ -863,9 +883,10 @@
                   node_mem[frame_tree(frame_now) * TREE_NODES + 4 * row_next]});
          return;
        end
@@ -210,7 +220,7 @@
          return;
        end
        if (frame_next_ray < frame_rays(frame_now)) begin
-@@ -880,8 +898,9 @@ module rtu_tb;
+@@ -880,8 +901,9 @@
        return;
      end
  
@@ -222,7 +232,7 @@
        return;
      end
      if (reserved_pct != 0 && chance(STREAM_DISPATCH, reserved_pct)) begin
-@@ -895,13 +914,15 @@ module rtu_tb;
+@@ -895,13 +917,15 @@
        start = slot_mode == SLOT_RANDOM ? pick(STREAM_DISPATCH, 0, SLOTS - 1) : 0;
        slot = -1;
        for (int step = 0; step < SLOTS; step++) begin
@@ -239,7 +249,7 @@
      end
      frame_next_ray++;
      frame_started = 1'b1;
-@@ -912,6 +933,7 @@ module rtu_tb;
+@@ -912,6 +936,7 @@
  
    task automatic present(int kind, logic [15:0] header, logic [255:0] data);
      port_kind = kind;
@@ -247,7 +257,7 @@
      first_access_due = first_offer;
      disp_valid <= 1'b1;
      disp_header <= header;
-@@ -1226,6 +1248,10 @@ module rtu_tb;
+@@ -1226,6 +1251,10 @@
               resets_done, ray_count - sent);
      $display("leaves %0d, hits %0d, stale hits %0d, words taken in at reset edges %0d", leaves_taken, hits_taken,
               stale_taken, words_at_reset);
