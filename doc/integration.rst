@@ -17,6 +17,11 @@ the tables whose caption names a release and a run, and in the generated pin
 list. Where a figure of release 1.1 (layout of run 26) is kept for comparison,
 or stands in for one that only the release sign-off measures, it is labelled
 so. Everything else here follows from the outline and the specification.
+Release 1.3 changes only the step limit, as an ECO on release 1.2's final
+database (section Step limit). Its outline, pins, clock tree and the place of
+every cell it keeps are release 1.2's, and its own figures are in its run
+(RTU runs, run 34): setup at SS +39.6 ps and hold at FF +11.6 ps at sign-off,
+the same power and IR drop, and 100,100 placed cells.
 
 Outline and placement
 ---------------------
@@ -579,7 +584,11 @@ takes 329 shift cycles, 3.29 us at 100 MHz. The kit's scan flop has only an
 inverted output, so inside a chain each flop holds the complement of the one
 before it. The 30 chains of odd length have an inverter before their end
 buffer, so no chain inverts between ``scan_in`` and ``scan_out``. Test
-patterns must allow for the alternation inside. The clock-tree stage writes the
+patterns must allow for the alternation inside. In release 1.3 each of the 12 bits of the step-limit
+register joins its own chain of 328, followed by an inverter, so 58 chains hold
+328 flops and 42 hold 329, and still none inverts between ``scan_in`` and
+``scan_out``; the ECO writes its chain order into
+``build/eco/layout/scan_chains.txt``. The clock-tree stage writes the
 order of each chain, with the inversion at each flop's scan input, into
 ``build/layout/scan_chains.txt``, which is not among the hand-off views.
 

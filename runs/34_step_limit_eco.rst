@@ -173,7 +173,33 @@ Checks
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+``signoff run signoff/rtu_eco.toml -j 11 --record`` on the working build
+(report excerpt in ``runs/34_signoff_excerpt.txt``) passed 29 checks and failed
+one, ``frozen``, because the configuration then excepted ``FILLER*`` as well,
+and the check fails an exception that matches no change: it does not count
+fillers. With that name taken out, ``--only frozen`` passed all 7 items::
+
+    PASS  frozen       7 of 7 items passed, 303 s
+            note: placement: frozen.except allows 39 changes
+            note: clock_tree: frozen.except allows 12 changes
+    figures: cells_added 173, cells_removed 39, cells_resized 0, cells_moved 0, nets_rerouted 479
+
+The 479 nets are the 153 new ones, the 144 start nets that the ECO extended and
+the nets of the later stages' repairs. The record call wrote release 1.3's 16
+figures to ``runs/signoff.csv``: setup at SS +39.6 ps (release 1.2: +40.3),
+hold at FF +11.6 ps (+11.7), 69.4 mW, 100,100 placed cells, IR drop 0.28%,
+clock-pin slew at TT 26.7 ps, port skew 18.0 ps, coverage 99.5% and 99.3%,
+mutants 96.7% and 90.0%, 0 DRC and router violations, LVS pass. The goal of no
+moved start cell passed.
+
+That run's bench read release 1.2's cases: the testbench takes its cases from
+``tests/cases`` by default, and the configuration's plusargs did not point it
+at the copy's. The patched testbench now takes ``+cases=DIR`` and the
+configuration gives the copy's folder; ``--only bench --record`` then passed 15
+of 15 with the lowered-limit frames (workload 27,099 cycles, 2.228 node steps
+per cycle) and renewed the four bench figures. Coverage, mutants, gate
+simulation and power of the record run were measured on release 1.2's cases
+and are run again on the copy's in the release run.
 
 Not run or open
 ---------------

@@ -40,6 +40,8 @@ Run  Change                  Stage reached     WNS       TNS     Hold         Ov
 31   layout of 1.2, record   sign-off checks   +40.3     0       +11.7        18            0      30,666      99,966
 32   release 1.2 sign-off    sign-off, PASS    +40.3     0       +11.7        n/a           0      30,666      99,966
 33   hand-off views of 1.2   hand-off views    n/a       n/a     n/a          n/a           n/a    30,666      99,966
+34   step-limit ECO, record  sign-off checks   +39.6     0       +11.6        18            0      30,684      100,100
+35   clock pin, port budget  reports           +32.3     0       +12.0        n/a           n/a    30,666      99,966
 ===  ======================  ================  ========  ======  ===========  ============  =====  ==========  =======
 
 Each run has a short record of its own in this folder.
