@@ -73,8 +73,8 @@ Session                                        Register the ports count from    
 =============================================  ======================================  ===========  ==============
 Margin report, before                          ``g_lane[1].u_lane.recip_4[21]``        +8.5 ps      +6.6 ps
 Reserved-timing, before                        ``u_ray_store.g_bank[2].data_q[0]``     about -6 ps  +21.1 ps
-Both corners in one session, constraints       ``g_lane[3].u_lane.u_push.g_entry[13]   n/a          +16.6 ps
-read again                                     .entry_inverted_q[15]``
+Both corners in one session, constraints       a flop of lane 3's push queue           n/a          +16.6 ps
+read again
 Both scripts, after                            ``u_sched.g_slot[16].t_a_q[10]``        +0.0 ps      +15.0 ps
 =============================================  ======================================  ===========  ==============
 
