@@ -213,3 +213,8 @@ Not run or open
   change was still going on; its finding R37 changed the stage afterwards.
 * The release sign-off of release 1.3 from a fresh clone was not run in this
   run; the record above is from the working build.
+
+CI (``.ci/run`` on a clean clone of 44f6d82 with an empty HOME) passed 27 of
+27 checks in 26.5 minutes, the ECO's bench, bad-input bench, sign-off bench,
+reset check, lane lock-step check and synthesis among them, while a sign-off
+run used eleven threads beside it.
