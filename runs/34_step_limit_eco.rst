@@ -214,6 +214,13 @@ Not run or open
 * The release sign-off of release 1.3 from a fresh clone was not run in this
   run; the record above is from the working build.
 
+After these commits, ``signoff run signoff/rtu_eco.toml --release -j 11`` on
+the working build at 44f6d82 (the same ECO database) gave **SIGNOFF PASS**:
+31 checks passed with the release bars, frozen, goals, faults and record against
+``runs/signoff.csv`` among them, with the bench, coverage, mutants, gate
+simulation and power on the copy's cases (power 68.3 mW). It ran in the working
+build, not in a fresh clone, so it is not the release run.
+
 CI (``.ci/run`` on a clean clone of 44f6d82 with an empty HOME) passed 27 of
 27 checks in 26.5 minutes, the ECO's bench, bad-input bench, sign-off bench,
 reset check, lane lock-step check and synthesis among them, while a sign-off
