@@ -1069,7 +1069,11 @@ in every configuration packet; the copy's case generator adds frames at lowered
 limits to directed, step_limit, reset_mid and workload and keeps every frame of
 release 1.2's cases unchanged. Every bench run passes on the patched RTL in both
 simulators (``make eco-bench``), and the directed run fails on release 1.2's RTL
-(``make eco-bench-bad``). The ECO's layout passes the floorplan, scan, reset,
+(``make eco-bench-bad``). The proofs for the surviving mutants run on the
+patched RTL as well (``make eco-mutant-proofs``), with the lane's step limit a
+free input of the park-valid proof, so that proof holds at every limit; at the
+release commit the proof's scope did not yet connect the new input and the
+proof stopped on it (RTU runs, run 36). The ECO's layout passes the floorplan, scan, reset,
 reserved-track and SLVT checks above (``make eco-checks``), and sign-off's
 configuration for release 1.3 holds it to release 1.2's final database with a
 frozen table (RTU runs, run 34).
