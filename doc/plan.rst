@@ -1073,7 +1073,8 @@ simulators (``make eco-bench``), and the directed run fails on release 1.2's RTL
 patched RTL as well (``make eco-mutant-proofs``), with the lane's step limit a
 free input of the park-valid proof, so that proof holds at every limit; at the
 release commit the proof's scope did not yet connect the new input and the
-proof stopped on it (RTU runs, run 36). The ECO's layout passes the floorplan, scan, reset,
+proof stopped on it (RTU runs, run 36). The bench's lane assertion and
+park-order check catch their faults on the patched copy (``make eco-faults``). The ECO's layout passes the floorplan, scan, reset,
 reserved-track and SLVT checks above (``make eco-checks``), and sign-off's
 configuration for release 1.3 holds it to release 1.2's final database with a
 frozen table (RTU runs, run 34).

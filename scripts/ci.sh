@@ -56,6 +56,7 @@ check eco_bench_bad make eco-bench-bad
 check eco_signoff_function make eco-signoff-function THREADS="$threads"
 check eco_xcheck make eco-xcheck
 check eco_mutant_proofs make eco-mutant-proofs
+check eco_faults make eco-faults
 check eco_lane_lockstep make eco-unit-lane
 check eco_synthesis make eco-synth THREADS="$threads"
 
