@@ -42,6 +42,7 @@ Run  Change                  Stage reached     WNS       TNS     Hold         Ov
 33   hand-off views of 1.2   hand-off views    n/a       n/a     n/a          n/a           n/a    30,666      99,966
 34   step-limit ECO, record  sign-off checks   +39.6     0       +11.6        18            0      30,684      100,100
 35   clock pin, port budget  reports           +32.3     0       +12.0        n/a           n/a    30,666      99,966
+36   release 1.3 sign-off    sign-off, PASS    +39.6     0       +11.6        n/a           0      30,684      100,100
 37   hand-off views of 1.3   hand-off views    n/a       n/a     n/a          n/a           n/a    30,684      100,100
 ===  ======================  ================  ========  ======  ===========  ============  =====  ==========  =======
 
