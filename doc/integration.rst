@@ -19,9 +19,10 @@ or stands in for one that only the release sign-off measures, it is labelled
 so. Everything else here follows from the outline and the specification.
 Release 1.3 changes only the step limit, as an ECO on release 1.2's final
 database (section Step limit). Its outline, pins, clock tree and the place of
-every cell it keeps are release 1.2's, and its own figures are in its run
-(RTU runs, run 34): setup at SS +39.6 ps and hold at FF +11.6 ps at sign-off,
-the same power and IR drop, and 100,100 placed cells.
+every cell it keeps are release 1.2's, and its own figures are in its runs
+(RTU runs, run 34 for the ECO, run 36 for its release sign-off and run 37 for
+its hand-off views): setup at SS +39.6 ps and hold at FF +11.6 ps at sign-off,
+the same IR drop, and 100,100 placed cells.
 
 Outline and placement
 ---------------------

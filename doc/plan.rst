@@ -1061,7 +1061,9 @@ port (``make unit-lane-mutants``).
 command, whose figures are compared with ``runs/signoff.csv``. From a fresh
 clone of the release commit with an empty build folder it gave SIGNOFF PASS
 for release 1.0 (RTU runs, run 18) and SIGNOFF PASS with the release bars for
-release 1.1 (RTU runs, run 27) and release 1.2 (RTU runs, run 32).
+release 1.1 (RTU runs, run 27), release 1.2 (RTU runs, run 32) and release
+1.3, whose call signs off release 1.2's database and then the ECO (RTU runs,
+run 36).
 
 Release 1.3's patched copy has checks of its own. Its model passes its unit
 tests with the limit as a parameter, and its testbench sends each frame's limit
@@ -1111,7 +1113,8 @@ Known weaknesses
   copy's cases are not committed files.
 * The placed-netlist proof reads the kit's scan flops through a restated copy of
   their Liberty, checked by truth table against the kit's.
-* Hold at FF has 11.7 ps of margin at sign-off in release 1.2 (run 31), but the
+* Hold at FF has 11.7 ps of margin at sign-off in release 1.2 (run 31) and
+  11.6 ps in release 1.3 (run 36), but the
   flat timing of the top with several copies was not run.
 * Power and IR drop rest on the SRAMs' typical-only views and the 1.2 mW per
   macro, and are estimates.
