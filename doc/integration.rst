@@ -311,9 +311,12 @@ since the packet sets the root and the limit together. Reset brings the limit
 back to 4,096, so a dispatcher that sets a lower one sends a configuration
 packet after each reset, before its first ray.
 
-The limit bounds how long a ray of a bad tree holds its slot: about 12 cycles a
-step, so a limit of 256 frees the slot within some 3,000 cycles where 4,096
-takes some 50,000. Set it above the deepest walk that a good tree can take,
+The limit bounds how long a ray of a bad tree holds its slot. A ray alone in the
+block takes 12 cycles a step, so a limit of 256 frees its slot within some 3,000
+cycles where 4,096 takes some 50,000. Under load a step takes up to one
+node-bank read for each ray that shares the bank, and the rays of a bad tree
+delay other rays by up to their own walk (RTU specification, section Step
+limit). Set the limit above the deepest walk that a good tree can take,
 restarts at the root included, since a ray that reaches it finishes with the
 error bit and without its remaining leaves.
 
@@ -331,8 +334,9 @@ make the internal reset of each region. The block has no reset synchronizer, so
 the top must drive ``rst_n`` from a register on ``clk``. The shortest reset is
 one cycle of ``rst_n`` low. Take edge k as the first edge at which ``rst_n`` is
 sampled low and edge m as the first at which it is sampled high again. The ports
-stop transferring from edge k+1, and the first transfer after the reset can
-happen at edge m+2. The RTU interface, section Reset, gives the cycles in full.
+stop transferring after edge k+1, and at edge m+2 ``disp_ready`` and
+``hit_ready`` are high. The RTU interface, section Reset, gives the cycles in
+full.
 
 The triangle tester must be reset by the same ``rst_n`` in the same cycle. A
 hit word in flight across a reset answers a leaf that the block has forgotten.

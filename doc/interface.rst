@@ -53,7 +53,8 @@ Header     Field
 [5:0]      Ray ID, for rays
 =========  ==============================================================
 
-The other header bits are ignored. A packet of type 3 is taken and dropped.
+The other header bits are ignored. A packet of type 3 is taken, whether or not
+slots are busy, and dropped.
 
 Ray packet
 ~~~~~~~~~~
@@ -76,7 +77,8 @@ transfer of its ray packet until the transfer of its result word. A ray packet
 for a busy slot waits at the port with ``disp_ready`` low, and every packet
 behind it waits too. A slot can be reused in the cycle after its result word is
 taken, so a ray packet offered in that cycle is taken if nothing else holds it.
-The direction need not be normalized.
+While any slot is busy, a packet is taken at the earliest at the second edge at
+which it is shown. The direction need not be normalized.
 
 Node-write packet
 ~~~~~~~~~~~~~~~~~
@@ -196,9 +198,10 @@ Bits        Field
 [63:62]     Zero
 ==========  ==============================================================
 
-Results leave in the order in which rays finish. A ray finishes only with no
-leaf outstanding, so its result word always follows the hit word of its last
-leaf.
+Results leave in the order in which rays finish while the result queue has
+room. Rays that finish while it is full enter it round robin by ray ID, starting
+after the ID that entered last. A ray finishes only with no leaf outstanding, so
+its result word always follows the hit word of its last leaf.
 
 Where requests meet
 -------------------
@@ -240,6 +243,8 @@ Stale hit word                         Taken and dropped when its slot has no le
 Hit words for different rays           Applied in the order taken. Order is free to the tester.
 Rays finishing in the same cycle       Round-robin arbiter of the park port. Result order among them is
                                        free to the testbench.
+Rays finishing while the result        Wait in their slots and enter the queue round robin by ray ID,
+queue is full                          starting after the ID that entered last.
 =====================================  ===================================================================
 
 Reset
@@ -254,15 +259,16 @@ reset is one cycle of ``rst_n`` low.
 
 The internal reset empties every queue and pipeline, frees every slot, clears
 every leaf-outstanding bit, sets the root node to 0 and the step limit to
-4,096. It does not clear the SRAMs, so the node banks keep the tree. While it is high, ``disp_ready``,
-``hit_ready``, ``res_valid`` and ``leaf_valid`` are low. A word taken at edge k
-or k+1 is discarded with the rest of the block's state. Rays in flight at a
-reset are lost and produce no result word. A node-write packet taken at edge k
-or k+1 may have written some of its banks.
+4,096. It does not clear the SRAMs, so the node banks keep the tree. While it is
+high, ``disp_ready``, ``hit_ready``, ``res_valid`` and ``leaf_valid`` are low.
+Through edge k+1 every port keeps its normal rules. A sender may drop its word
+from edge k. A word taken at edge k or k+1 is discarded with the rest of the
+block's state. Rays in flight at a reset are lost and produce no result word. A
+node-write packet taken at edge k or k+1 may have written some of its banks.
 
 Take edge m as the first edge at which ``rst_n`` is sampled high again. The
-internal reset falls after edge m+1, so the first transfer after reset can
-happen at edge m+2, one cycle after the internal reset falls.
+internal reset falls after edge m+1, and at edge m+2 ``disp_ready`` and
+``hit_ready`` are high.
 
 Scan
 ----

@@ -86,12 +86,19 @@ reset sets it to 4,096. When a step on a split node brings the count to L, the
 ray finishes with the error bit set instead of going on. When the L-th step is
 on a leaf, the leaf word goes out as usual, and the ray finishes with the error
 bit set once its hit word has been applied: the pop that would follow is not
-made, so a ray whose stack is empty does not restart at the root. A bad tree,
-such as one with a cycle, therefore never holds a slot for longer than about 12
-cycles a step, about 50,000 cycles at a limit of 4,096.
-The check comes before the step's own outcome, so a
-split step that brings the count to L sets the error bit even where both its
-intervals are empty and the ray would have finished anyway.
+made, so a ray whose stack is empty does not restart at the root. The check
+comes before the step's own outcome, so a split step that brings the count to L
+sets the error bit even where both its intervals are empty and the ray would
+have finished anyway.
+
+A ray of a bad tree, such as one with a cycle, therefore holds its slot for at
+most L steps. A ray alone in the block takes exactly 12 cycles a step, so it
+holds the slot for about 50,000 cycles at a limit of 4,096. Under load a step
+takes up to one node-bank read for each ray that shares the bank, because a bank
+serves one read a cycle, and 64 rays looping on one bank take about 64 cycles a
+step each. A new ray also waits in its lane while returning rays go first
+(section Lane queues and credits), so the rays of a bad tree delay other rays by
+up to their own walk.
 
 A configuration packet is taken only when no slot is busy (RTU interface,
 section Configuration packet), so the limit never changes under a ray. Release
@@ -524,8 +531,8 @@ Since a leaf word enters its queue at the edge of its park write, the entry
 holds the leaf before ``leaf_valid`` can rise, and a hit word can't arrive
 ahead of the park it answers. The busy bit is written elsewhere. The intake
 sets it when it takes the ray packet, and ``rtu_result`` clears it when the
-result word is taken. Done slots go round robin into the result queue while it
-has room.
+result word is taken. Done slots go into the result queue while it has room,
+round robin by ray ID, starting after the ID that entered last.
 
 Setup and the ray store
 ~~~~~~~~~~~~~~~~~~~~~~~
