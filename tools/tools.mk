@@ -33,10 +33,6 @@ equiv_run = cd $(1) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
 equiv_run_broken = cd $(1) && { $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; }; \
 	grep -m1 'Verdict' equiv.log; test $$status -eq 1
 
-# $(call sdc_check_run,SCRIPT,LOG)
-sdc_check_run = $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 \
-	|| { tail -30 $(2); exit 1; }
-
 # $(call xcheck_run,FILELIST,LOG,TWO_STATE_SEED): four-state from unknown, or two-state random start of the DUT
 xcheck_random = --two-state=random:
 xcheck_run = $(SIM) sim -f $(1) --top rtu_xcheck_tb --seed 1 $(if $(3),$(3) --two-state-module rtu --two-state-no-assert) > $(2) 2>&1; \
