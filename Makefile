@@ -25,7 +25,9 @@ all: test
 help:
 	@echo "make synth            synthesize rtl/files.f into $(BUILD)/synth (LANES=3 gives $(BUILD)/synth_l3)"
 	@echo "make synth-l3         synthesize the three-lane variant"
-	@echo "make sdc-check        read both modes' constraints on the netlist; a pattern that matches nothing fails"
+	@echo "make sdc-check        read both modes' constraints on the netlist; a pattern that matches nothing or an untimed endpoint fails"
+	@echo "make sdc-check-bad    show that the check fails on shift constraints that hold scan_en"
+	@echo "make sdc-check-placed the same check on the placed netlist, scan flops included"
 	@echo "make equiv            prove the netlist equal to the RTL"
 	@echo "Variables: LANES=$(LANES) RTL_FILES=$(RTL_FILES) THREADS=$(THREADS)"
 
@@ -58,15 +60,29 @@ synth-l3:
 	$(MAKE) synth LANES=3
 
 # constraints against the netlist
+# Timed in OpenSTA, as a top will time the hand-off constraints.
+STA ?= sta
+sdc_check_run = $(STA) -no_init -exit constraints/check_sdc.tcl > $(1) 2>&1 || { grep -v '^Warning' $(1) | tail -20; exit 1; }
+
 $(SYNTH_DIR)/sdc_check.sha256: $(SYNTH_DIR)/rtu.v FORCE
 	$(call write_stamp,sha256sum $< constraints/check_sdc.tcl constraints/rtu_func.sdc constraints/rtu_shift.sdc)
 
 $(SYNTH_DIR)/sdc_check.pass: $(SYNTH_DIR)/sdc_check.sha256
-	MODE=func NETLIST=$(SYNTH_DIR)/rtu.v REPORT_DIR=$(SYNTH_DIR) $(call sdc_check_run,constraints/check_sdc.tcl,$(SYNTH_DIR)/sdc_check_func.log)
-	MODE=shift NETLIST=$(SYNTH_DIR)/rtu.v REPORT_DIR=$(SYNTH_DIR) $(call sdc_check_run,constraints/check_sdc.tcl,$(SYNTH_DIR)/sdc_check_shift.log)
+	MODE=func NETLIST=$(SYNTH_DIR)/rtu.v REPORT_DIR=$(SYNTH_DIR) $(call sdc_check_run,$(SYNTH_DIR)/sdc_check_func.log)
+	MODE=shift NETLIST=$(SYNTH_DIR)/rtu.v REPORT_DIR=$(SYNTH_DIR) $(call sdc_check_run,$(SYNTH_DIR)/sdc_check_shift.log)
+	@grep -h 'SE pins' $(SYNTH_DIR)/sdc_check_shift.log
 	@touch $@
 
 sdc-check: $(SYNTH_DIR)/sdc_check.pass
+
+# The shift constraints with scan_en held at 1, which leaves every register and SE pin untimed, must fail.
+.PHONY: sdc-check-bad sdc-check-placed
+sdc-check-bad: $(SYNTH_DIR)/rtu.v
+	@mkdir -p $(SYNTH_DIR)/sdc_check_bad
+	{ cat constraints/rtu_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(SYNTH_DIR)/sdc_check_bad/rtu_shift.sdc
+	! MODE=shift SDC=$(SYNTH_DIR)/sdc_check_bad/rtu_shift.sdc NETLIST=$(SYNTH_DIR)/rtu.v REPORT_DIR=$(SYNTH_DIR)/sdc_check_bad \
+	    $(STA) -no_init -exit constraints/check_sdc.tcl > $(SYNTH_DIR)/sdc_check_bad/shift.log 2>&1
+	@grep -E 'SE pins|ERROR' $(SYNTH_DIR)/sdc_check_bad/shift.log
 
 # equivalence
 # The checker refuses paths through links, so it runs in the real folder behind build/.
@@ -121,6 +137,13 @@ $(PLACED_DIR)/equiv.pass: $(PLACED_DIR)/equiv.sha256
 
 .PHONY: equiv-placed equiv-placed-broken
 equiv-placed: $(PLACED_DIR)/equiv.pass
+
+# both modes on the placed netlist, whose scan flops take scan_en too
+sdc-check-placed: $(PLACED_DIR)/rtu.v
+	@mkdir -p $(PLACED_DIR)/sdc_check
+	MODE=func NETLIST=$< REPORT_DIR=$(PLACED_DIR)/sdc_check $(call sdc_check_run,$(PLACED_DIR)/sdc_check/func.log)
+	MODE=shift NETLIST=$< REPORT_DIR=$(PLACED_DIR)/sdc_check $(call sdc_check_run,$(PLACED_DIR)/sdc_check/shift.log)
+	@grep -h 'SE pins' $(PLACED_DIR)/sdc_check/shift.log
 
 # The same job on a copy of the placed netlist whose first AND2x2 is an OR2x2 must end in a difference.
 equiv-placed-broken: $(PLACED_DIR)/equiv.pass

@@ -1,4 +1,5 @@
-# Fails when one mode's SDC names an object that the netlist lacks (env MODE, SDC, NETLIST, REPORT_DIR)
+# Fails when one mode's SDC names an object that the netlist lacks or leaves an endpoint untimed (env MODE, SDC, NETLIST, REPORT_DIR)
+# Run in OpenSTA, whose handling of clock gates the top's timing shares.
 
 set mode $env(MODE)
 set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/synth/rtu.v"}]
@@ -6,10 +7,6 @@ set report_dir [expr {[info exists env(REPORT_DIR)] ? $env(REPORT_DIR) : "build/
 set platform $env(FLOW_HOME)/platforms/asap7
 
 # views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram7_64x256.lef
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*]] {
     if {[string match *FAKE* $lib]} continue
     read_liberty $lib
@@ -51,6 +48,8 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 # constraints
+# Read as sign-off reads them, with the clock propagated through the clock gates.
+set ::clock_tree_built 1
 set sdc [expr {[info exists env(SDC)] ? $env(SDC) : "constraints/rtu_$mode.sdc"}]
 set failures 0
 if {[catch {read_sdc $sdc} message]} {
@@ -58,15 +57,36 @@ if {[catch {read_sdc $sdc} message]} {
     incr failures
 }
 
-# In shift mode the clock gates' SE pins are held at 1, which OpenSTA takes to block the clock, so only func must be clean.
-tee -variable setup -quiet { check_setup -verbose }
+# unconstrained endpoints, every mode
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set setup [sta::redirect_string_end]
 set report [open $report_dir/sdc_check_$mode.txt w]
 puts $report $setup
 close $report
-if {$mode eq "func" && [string trim $setup] ne ""} {
+if {[string trim $setup] ne ""} {
     puts "$sdc: check_setup is not clean"
     puts [join [lrange [split $setup \n] 0 20] \n]
     incr failures
+}
+
+# scan enable
+# Shift times scan_en into every clock gate and scan flop. Held by case analysis, it would leave them untimed.
+if {$mode eq "shift"} {
+    set untimed 0
+    set pins [get_pins -hierarchical -quiet */SE]
+    foreach pin $pins {
+        if {[get_property $pin slack_max] eq "INF"} {
+            if {$untimed < 5} {
+                puts "$sdc: [get_full_name $pin] is not timed"
+            }
+            incr untimed
+        }
+    }
+    puts "$sdc: [llength $pins] SE pins, $untimed of them not timed"
+    if {[llength $pins] == 0 || $untimed > 0} {
+        incr failures
+    }
 }
 
 if {$failures > 0} {

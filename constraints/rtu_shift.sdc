@@ -20,8 +20,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # test mode
-# scan_en is held high for the whole shift, so every flop loads its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays high for the whole shift, but it is timed as an input and not held by case analysis. With SE
+# held at 1 the timer passes no clock through the kit's clock gate, which leaves every register untimed.
 
 # ports
 # Every output gets 10 fF here, the east ports too, because the shift limits give one load for all ports.

@@ -18,8 +18,9 @@ RESERVED_EVERY = 3
 WIRE_WIDTH = 32
 SPACING = 32
 SUPPLY_PINS = {"VDD", "VSS"}
-# The modes as the specification gives them: clock period in ps and the value that holds scan_en
-MODES = {"sdc": (1000.0, "0"), "sdc_shift": (10000.0, "1")}
+# The modes as the specification gives them: clock period in ps and the case analysis on scan_en.
+# Shift times scan_en as an input, because a clock gate with SE held at 1 leaves its registers untimed.
+MODES = {"sdc": (1000.0, ["0"]), "sdc_shift": (10000.0, [])}
 
 
 class Report:
@@ -122,8 +123,9 @@ def check_sdc(report, name, path, ports, constants):
     period, scan_en = MODES[name]
     periods = [float(match) for line in clocks for match in re.findall(r"-period\s+([0-9.]+)", line)]
     held = re.findall(r"set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?scan_en\}?\]", "\n".join(lines))
-    report.check(f"{name}/mode", periods == [period] and held == [scan_en],
-                 f"clock period {periods} ps (wanted {period:.0f}), scan_en held at {held} (wanted {scan_en})")
+    report.check(f"{name}/mode", periods == [period] and held == scan_en,
+                 f"clock period {periods} ps (wanted {period:.0f}), scan_en held at {held or 'nothing'} "
+                 f"(wanted {scan_en or 'nothing'})")
 
 
 def read_lef(path):

@@ -41,6 +41,7 @@ check mutant_proofs_bad make mutant-proofs-bad mutant-bench-bad
 # synthesis, constraints and the flow through placement
 check synthesis make synth THREADS="$threads"
 check constraints make sdc-check THREADS="$threads"
+check constraints_bad make sdc-check-bad
 check equivalence_synth make equiv THREADS="$threads"
 check placement make place THREADS="$threads"
 check floorplan make layout-check THREADS="$threads"
@@ -48,6 +49,7 @@ check vt_share make vt-share
 check vt_share_bad make vt-share-bad
 check floorplan_bad make layout-check-bad THREADS="$threads"
 check equivalence_placed make equiv-placed THREADS="$threads"
+check constraints_placed make sdc-check-placed THREADS="$threads"
 check signoff_early signoff run signoff/rtu.toml --early build/layout/4_place.def -j "$threads" --out build/signoff/ci_early
 
 # release 1.3: the patched copy's model, bench and synthesis
