@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 50,000 placed cells
-cells = 100000
+# planned size: about 50,000 placed cells
+cells = 50000
 
 [[corner]]
 name = "SS"
