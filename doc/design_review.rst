@@ -298,7 +298,7 @@ gave.
        buffers (5,734).
    * - R23
      - Medium
-     - Release 1.0 placed 117,581 cells against the limit of 100,000. The
+     - Release 1.0 placed 117,581 cells, over twice the planned size. The
        kit's flops have only an inverted output, so each register that copies
        another bit for bit had an inverter in front of it (4,792 such
        inverters fed flop D pins alone), and timing-driven placement kept
@@ -467,7 +467,7 @@ gave.
        or 329 flops, all shifting correctly) and the frozen check; run 34.
    * - R38
      - High
-     - The change takes the block over the limit of 100,000 placed cells,
+     - The change adds cells to a block already over its planned size,
        and a cheaper design gives the same behaviour at the ports: the
        scheduler starts a new ray's count at 4,096 minus the limit, so that
        the lanes keep their fixed compares. The reviewer simulated it against

@@ -727,13 +727,12 @@ figure above.
    * - Item
      - What it is
      - For integration
-   * - Placed size
-     - Closed. 99,966 placed cells on the layout of run 29 (32,830 scan flops,
-       4,056 clock-tree buffers and 3,940 hold buffers), 34 under the
-       specification's limit of 100,000. Release 1.1 placed 109,540. Trials
-       of the same RTL differed by 500 cells (RTU runs, run 29), so a later
-       change to the netlist or the flow can take the count over the limit
-       again.
+   * - Size
+     - Missed. 99,966 placed cells on the layout of run 29 (32,830 scan flops,
+       4,056 clock-tree buffers and 3,940 hold buffers) and 85,450 synthesized,
+       against the specification's planned 50,000 placed cells and sign-off's
+       bound of 75,000 synthesized (RTU specification, section Size). Listed
+       in ``signoff/pending``, so the block is not signed off.
      - Nothing changes in the outline, the pins or the views.
    * - Global route reserve
      - 18 gcell edges over the reserved capacity after global routing of run

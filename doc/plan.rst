@@ -445,13 +445,10 @@ Hold buffers on the new scan links                    12
 Constant compares removed                             -39
 ====================================================  =====
 
-Release 1.2 had 99,966 placed cells, 34 under the specification's limit of
-100,000. Release 1.3 has 100,100, over the limit by 100 cells, all of them the
-change's own; no start cell is moved, resized or removed to make room, and the
-excess stands as a listed miss. The scheduler-side variant that keeps the lanes'
-fixed compares (RTU design review, R38) was not taken: in the flat netlist its
-select no longer exists as a net, and by the same count it would still end over
-the limit. The worst setup path through the new logic at SS is +199.7 ps, and
+Release 1.2 places 99,966 cells and release 1.3 100,100 (section Size). No
+start cell is moved, resized or removed to make room. The scheduler-side
+variant that keeps the lanes' fixed compares (RTU design review, R38) was not
+taken, because in the flat netlist its select no longer exists as a net. The worst setup path through the new logic at SS is +199.7 ps, and
 from the register +323.1 ps, on the block's own extraction.
 
 Stack order
@@ -916,8 +913,11 @@ top's to budget.
 Size
 ----
 
-The planned size is about 50,000 placed cells and ten macros. The
-specification's limit is 100,000 cells. Synthesis maps to LVT. SLVT is used
+The planned size is about 50,000 placed cells and ten macros, and sign-off
+holds the synthesized netlist to 1.5 times that, 75,000 cells with buffers and
+ties aside. The block misses both, and the miss is listed for each release
+(``rtu:size`` and ``rtu_eco:size`` in ``signoff/pending``), so the block is not
+signed off while it stands. Synthesis maps to LVT. SLVT is used
 only where timing repair needs it on critical paths, and a project script counts
 it against the cap of 28% of cells.
 
@@ -927,12 +927,18 @@ flops) (RTU runs, run 01). Three lanes would save a ray-store bank and a lane's
 logic, but they would have to run at about 88% of their conflict ceiling of
 about 2.27 requests per cycle, against 76% for four lanes.
 
-The planned 50,000 cells were far off, and the measured size is the corrected
-plan. Release 1.2 synthesizes to 85,918 cells and places 99,966 (RTU runs,
-runs 29 and 31), which includes the scan-enable tree, 4,056 clock-tree
-buffers, 3,940 hold buffers and about 5,900 repair buffers. Release 1.1 placed
-109,540 and release 1.0 117,581. Counting only the registers that the units
-above must hold, as synthesis keeps them:
+=============  =======================  ==================  =============
+Release        Synthesized, buffers     Placed              Status
+               and ties aside
+=============  =======================  ==================  =============
+1.2            85,450                   99,966              missed
+1.3            85,812                   100,100             missed
+=============  =======================  ==================  =============
+
+The placed count includes the scan-enable tree, 4,056 clock-tree buffers,
+3,940 hold buffers and about 5,900 repair buffers (RTU runs, runs 29 and 31 for
+release 1.2, run 34 for release 1.3). The cause is storage. Counting only the
+registers that the units above must hold, as synthesis keeps them:
 
 =============================================================  ===============
 Storage                                                        Flops
@@ -956,10 +962,13 @@ the copies need no inverter (RTU runs, run 25). After the scan swap (0.365 um2
 a flop) the flops take about 12,000 um2. ``SCAN_CHAINS`` is 100, so each chain
 holds 328 or 329 flops.
 
-The placed count is within the limit by only 34 cells, which is less than a
-placement moves it (RTU runs, runs 25 and 29). With a clock gate for each lane
-stage the same RTL placed 104,705 cells at 1.6 mW less on the workload, for the
-same outline. The design is neither padded nor cut to meet a figure.
+The flops alone take 32,830 of the 50,000 cells, and each needs its clock and
+scan wiring, so the planned size can't be met without fewer rays in flight or
+fewer contexts a lane, which the throughput target rules out. Trials of the same
+RTL placed counts 500 cells apart (RTU runs, runs 25 and 29). With a clock gate
+for each lane stage the same RTL placed 104,705 cells at 1.6 mW less on the
+workload, for the same outline. The design is neither padded nor cut to meet a
+figure.
 
 RTL freeze
 ----------
@@ -1134,9 +1143,9 @@ Known weaknesses
 * The output figures of sign-off and of the port table count from a flop inside
   the block and take 5 to 28 ps of credit for the clock path that a port's flop
   shares with it, which a top doesn't get (RTU runs, run 21).
-* The placed size, 99,966 cells, is within the limit of 100,000 by 34 cells,
-  less than placement noise (RTU runs, run 29). One clock gate for the eleven
-  stages of a lane keeps it there, at 1.6 mW more on the workload than a gate
-  for each stage.
+* The size misses the planned 50,000 placed cells and sign-off's bound of
+  75,000 synthesized cells (section Size). One clock gate for the eleven
+  stages of a lane saves some 4,700 placed cells against a gate for each stage,
+  at 1.6 mW more on the workload.
 * The park word shows a stale store entry while ``park_valid`` is low, and
   toggles with it. The table never takes it then.
