@@ -182,7 +182,7 @@
      model_tree.nodes = StepLog(model_tree.nodes)
      run = rtu.trace(model_tree, ray_id, fields, tester)
      return run, rtu.node_kind(nodes[model_tree.nodes.last]) == rtu.KIND_LEAF
-@@ -848,6 +933,27 @@ def step_limit():
+@@ -848,6 +933,66 @@ def step_limit():
              raise ValueError(f"the ray in slot {slot} ends on the wrong kind of step")
          rays.append(Ray(slot, fields, tester))
      case.add_frame(tree, 0, rays)
@@ -207,10 +207,49 @@
 +    if not all(rtu.decode_result_word(entry[3])[4] for entry in case.index[-len(rays):]):
 +        raise ValueError("a ray of the lowered frame misses the limit")
 +    case.add_frame(tree, 0, [Ray(0, split_ray, rtu.miss_tester), Ray(1, leaf_ray, rtu.miss_tester)])
++    return case
++
++
++def nan_fields():
++    """NaN tmin and tmax in several encodings, which setup must replace by the canonical NaN."""
++    case = Case("nan_fields")
++    patterns = (0xFFC00000, 0x7F800001, 0x7FFFFFFF, 0xFFFFFFFF, 0x7FA00000)
++    start = [F(value) for value in (0.0, 0.0, 0.0, 1.0, 1.0, 1.0)]
++    nan_rays = [start + [F(0.0), nan] for nan in patterns] + [start + [nan, F(1.0)] for nan in patterns]
++
++    # root 0 a leaf, as after reset with no configuration packet
++    nodes = [filler_leaf()] * rtu.NODE_COUNT
++    nodes[0] = rtu.encode_leaf(1, 1)
++    leaf_tree = case.add_tree(nodes)
++
++    def canonical_leaf(run):
++        t_near, t_far = rtu.decode_leaf_word(run.leaves[0][0])[:2]
++        return len(run.leaves) == 1 and CANONICAL_NAN in (t_near, t_far)
++
++    case.add_frame(leaf_tree, 0, [Ray(number, fields, check=canonical_leaf)
++                                  for number, fields in enumerate(nan_rays)], rtu.miss_tester)
++
++    # A split at x = 0.5 with two leaves, which the same ray with [0, 1] crosses at t = 0.5. A NaN bound
++    # closes both intervals at the split, so these rays end at the root, and those with a NaN tmax show it
++    # in the result word.
++    nodes = [filler_leaf()] * rtu.NODE_COUNT
++    nodes[0] = rtu.encode_split(rtu.AXIS_X, F(0.5), 1)
++    nodes[1] = rtu.encode_leaf(2, 1)
++    nodes[2] = rtu.encode_leaf(3, 1)
++    split_tree = case.add_tree(nodes)
++    crossing = rtu.trace(rtu.Tree(nodes, 0), 0, start + [F(0.0), F(1.0)], rtu.miss_tester)
++    if len(crossing.leaves) != 2:
++        raise ValueError("nan_fields: the ray does not cross both leaves of the split root")
++
++    def canonical_result(run):
++        return run.steps == 1 and not run.leaves
++
++    case.add_frame(split_tree, 0, [Ray(number, fields, check=canonical_result)
++                                   for number, fields in enumerate(nan_rays)], rtu.miss_tester)
      return case
  
  
-@@ -869,7 +975,10 @@ def main():
+@@ -869,7 +1014,10 @@ def main():
          workload(),
          backpressure(),
          zero_latency(),
@@ -222,3 +261,11 @@
          reset_case("reset_many", 505, frames=40, rays_per_frame=40),
          reset_pulse(),
          frame(),
+@@ -878,6 +1026,7 @@ def main():
+         even_rays(),
+         push_burst(),
+         one_bank(),
++        nan_fields(),
+     ]
+     for case in cases:
+         case.write()

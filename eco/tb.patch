@@ -84,7 +84,18 @@
  
      case (test_name)
        "workload": begin
-@@ -456,6 +472,10 @@
+@@ -428,6 +444,10 @@
+         hit_reorder   = 1'b1;
+         slot_mode     = SLOT_RANDOM;
+       end
++      "nan_fields": begin
++        hit_delay_max = 0;
++        slot_mode     = SLOT_FIXED;
++      end
+       default: begin
+         $display("ERROR no run named '%s'", test_name);
+         $display("BENCH FAIL");
+@@ -456,6 +476,10 @@
      tree_count  = int'(count_mem[0]);
      frame_count = int'(count_mem[1]);
      ray_count   = int'(count_mem[2]);
@@ -95,7 +106,7 @@
  
      for (int stream = 0; stream < 4; stream++) begin
        stream_state[stream] = (32'h9E3779B9 * (seed + 1) + 32'h7F4A7C15 * (stream + 1)) | 32'h1;
-@@ -486,6 +506,10 @@
+@@ -486,6 +510,10 @@
      frame_started = 1'b0;
      tree_in_dut = -1;
      root_in_dut = 0;
@@ -106,7 +117,7 @@
      row_next = 0;
      port_kind = PORT_IDLE;
      port_ray = -1;
-@@ -503,7 +527,7 @@
+@@ -503,7 +531,7 @@
      reset_gap = 0;
      reset_wait = 0;
      resets_done = 0;
@@ -115,7 +126,7 @@
      reset_trigger = 0;
      pulse_kind = -1;
      pulse_chain_left = 0;
-@@ -523,6 +547,7 @@
+@@ -523,6 +551,7 @@
      reuse_slot = -1;
      rays_taken = 0;
      rays_done = 0;
@@ -123,7 +134,7 @@
      rays_lost = 0;
      leaves_taken = 0;
      hits_taken = 0;
-@@ -545,8 +570,8 @@
+@@ -545,8 +574,8 @@
        $display("BENCH FAIL");
        $finish;
      end
@@ -134,7 +145,7 @@
  
      forever #(period_ns / 2.0) clk = ~clk;
    end
-@@ -623,6 +648,9 @@
+@@ -623,6 +652,9 @@
        end
        busy_count = 0;
        root_in_dut = 0;
@@ -144,7 +155,7 @@
  
        // interrupted frame dropped
        if (reset_plan != RESET_NONE && frame_started && frame_now < frame_count) begin
-@@ -657,9 +685,10 @@
+@@ -657,9 +689,10 @@
          if (first_ray_cycle < 0) begin
            first_ray_cycle = cycle;
          end
@@ -156,7 +167,7 @@
        end
        PORT_NODES: begin
          if (busy_count != 0) begin
-@@ -677,6 +706,7 @@
+@@ -677,6 +710,7 @@
            fail($sformatf("configuration taken with %0d rays in the block", busy_count));
          end
          root_in_dut = frame_root(frame_now);
@@ -164,7 +175,7 @@
        end
        default: begin
        end
-@@ -785,6 +815,7 @@
+@@ -785,6 +819,7 @@
      slot_ray[slot] = -1;
      busy_count--;
      rays_done++;
@@ -172,7 +183,7 @@
      last_result_cycle = cycle;
      if (measure && window_start < 0 && rays_done == WARM_UP_RESULTS) begin
        window_start = cycle;
-@@ -804,19 +835,7 @@
+@@ -804,19 +839,7 @@
      return measure && window_start >= 0 && window_end < 0 && cycle > window_start;
    endfunction
  
@@ -193,7 +204,7 @@
    task automatic drive_dispatch();
      int frame_ray;
      int slot;
-@@ -838,10 +857,11 @@
+@@ -838,10 +861,11 @@
        return;
      end
  
@@ -207,7 +218,7 @@
          reserved_owed = 1'b1;
        end
      end else if (chance(STREAM_DISPATCH, disp_gap_pct)) begin
-@@ -863,9 +883,10 @@
+@@ -863,9 +887,10 @@
                   node_mem[frame_tree(frame_now) * TREE_NODES + 4 * row_next]});
          return;
        end
@@ -220,7 +231,7 @@
          return;
        end
        if (frame_next_ray < frame_rays(frame_now)) begin
-@@ -880,8 +901,9 @@
+@@ -880,8 +905,9 @@
        return;
      end
  
@@ -232,7 +243,7 @@
        return;
      end
      if (reserved_pct != 0 && chance(STREAM_DISPATCH, reserved_pct)) begin
-@@ -895,13 +917,15 @@
+@@ -895,13 +921,15 @@
        start = slot_mode == SLOT_RANDOM ? pick(STREAM_DISPATCH, 0, SLOTS - 1) : 0;
        slot = -1;
        for (int step = 0; step < SLOTS; step++) begin
@@ -249,7 +260,7 @@
      end
      frame_next_ray++;
      frame_started = 1'b1;
-@@ -912,6 +936,7 @@
+@@ -912,6 +940,7 @@
  
    task automatic present(int kind, logic [15:0] header, logic [255:0] data);
      port_kind = kind;
@@ -257,7 +268,7 @@
      first_access_due = first_offer;
      disp_valid <= 1'b1;
      disp_header <= header;
-@@ -1226,6 +1251,10 @@
+@@ -1226,6 +1255,10 @@
               resets_done, ray_count - sent);
      $display("leaves %0d, hits %0d, stale hits %0d, words taken in at reset edges %0d", leaves_taken, hits_taken,
               stale_taken, words_at_reset);
@@ -268,3 +279,19 @@
      if (measure) begin
        steps_per_cycle = window_end > window_start && window_start >= 0
                          ? real'(window_steps) / real'(window_end - window_start) : 0.0;
+--- a/tests/tests.mk
++++ b/tests/tests.mk
+@@ -1,10 +1,10 @@
+ # Top-level testbench: every run in the four-state simulator, or all of them in Verilator
+ 
+ # A run is a test name, or NAME.SEED for another seed of it. Keep in step with design.json.
+-# design.json holds at most twelve runs (sign-off's limit), so reset_many.3 runs here only. So does push_burst,
+-# whose check needs the lane probe.
++# design.json holds at most twelve runs (sign-off's limit), so reset_many.3 and nan_fields run here only. So does
++# push_burst, whose check needs the lane probe.
+ BENCH_RUNS  := workload backpressure zero_latency reset_mid reset_many frame directed step_limit even_rays one_bank \
+-               backpressure.2 reset_many.3 reset_pulse push_burst
++               backpressure.2 reset_many.3 reset_pulse push_burst nan_fields
+ BENCH_DIR   := $(BUILD)/tb
+ BENCH_LIST  := $(BENCH_DIR)/bench.f
+ KIT_RAM     := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v

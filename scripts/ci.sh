@@ -52,9 +52,10 @@ check equivalence_placed make equiv-placed THREADS="$threads"
 check constraints_placed make sdc-check-placed THREADS="$threads"
 check signoff_early signoff run signoff/rtu.toml --early build/layout/4_place.def -j "$threads" --out build/signoff/ci_early
 
-# release 1.3: the patched copy's model, bench and synthesis
+# releases 1.3 and 1.4: the patched copy's model, bench and synthesis
 check eco_bench make eco-bench
 check eco_bench_bad make eco-bench-bad
+check eco_bench_nan_bad make eco-bench-nan-bad
 check eco_signoff_function make eco-signoff-function THREADS="$threads"
 check eco_xcheck make eco-xcheck
 check eco_mutant_proofs make eco-mutant-proofs
