@@ -1,4 +1,5 @@
-# Release 1.3: the step limit as a field of the configuration packet, made as an ECO on release 1.2
+# Releases 1.3 and 1.4 as ECOs on release 1.2: the step limit as a field of the configuration packet,
+# then canonical NaN ray fields at setup on release 1.3's database
 # The sources of release 1.2 stay as they are. The build copies them, applies the patches in eco/ and
 # builds the copy like the project itself, in a build folder of its own.
 
@@ -13,7 +14,8 @@ eco_copied    := Makefile design.json rtl tb model tests tools constraints scrip
 eco-help:
 	@echo "make eco-src          $(ECO_SRC): the sources with the patches of eco/ applied"
 	@echo "make eco-synth        synthesis of the patched RTL in $(ECO_DIR)/build/synth"
-	@echo "make eco-layout       the ECO on release 1.2's final database, to $(ECO_DIR)/layout/6_final.gds"
+	@echo "make eco-step-limit   release 1.3: the step-limit ECO on release 1.2's final database, to $(ECO_STEP_LIMIT)/6_final.gds"
+	@echo "make eco-layout       release 1.4: the NaN ECO on release 1.3's final database, to $(ECO_LAYOUT)/6_final.gds"
 	@echo "make eco-report       setup and hold through the new logic on the ECO's database"
 	@echo "make eco-checks       the project's own checks on the ECO's layout and patched RTL"
 	@echo "make eco-signoff      the checks, then sign-off of signoff/rtu_eco.toml"
@@ -40,17 +42,20 @@ eco-synth: $(ECO_SRC)/.patched
 	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) synth
 
 # layout
-# The patch logic is mapped on its own, and the ECO stage puts it into release 1.2's final database.
-# Its result is this folder's 5_route, so that the release's ECO, reserved-track and finish stages
-# and the GDS run on it unchanged, with LAYOUT_DIR pointing here.
-ECO_LAYOUT    := $(ECO_DIR)/layout
-ECO_PATCH_DIR := $(ECO_DIR)/patch
-START_LAYOUT  := $(BUILD)/layout
+# Each patch is mapped on its own, and its ECO stage puts it into the final database of the release
+# before. Its result is that folder's 5_route, so that the release's ECO, reserved-track and finish
+# stages and the GDS run on it unchanged, with LAYOUT_DIR pointing there. Release 1.4's folder holds
+# the database that the checks, hand-off and sign-off read.
+ECO_STEP_LIMIT := $(ECO_DIR)/layout
+ECO_LAYOUT     := $(ECO_DIR)/layout_nan
+ECO_PATCH_DIR  := $(ECO_DIR)/patch
+ECO_NAN_PATCH  := $(ECO_DIR)/nan_patch
+START_LAYOUT   := $(BUILD)/layout
 
-.PHONY: eco-patch eco-layout
+.PHONY: eco-patch eco-step-limit eco-nan-patch eco-layout
 
-# The release's stages run again below with LAYOUT_DIR in this folder, where they must not see these rules.
-ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+# The release's stages run again below with LAYOUT_DIR in these folders, where they must not see these rules.
+ifeq ($(filter $(LAYOUT_DIR),$(ECO_STEP_LIMIT) $(ECO_LAYOUT)),)
 
 $(ECO_PATCH_DIR)/patch.sha256: FORCE
 	$(call write_stamp,{ echo "$(synth_version)"; sha256sum eco/rtu_eco_step_limit.sv eco/rtu_eco_step_limit.sdc tools/synth_patch.tcl eco/patch_cells.py; })
@@ -59,22 +64,48 @@ $(ECO_PATCH_DIR)/cells.tcl: $(ECO_PATCH_DIR)/patch.sha256
 	$(call patch_synth_run,eco/rtu_eco_step_limit.sv,rtu_eco_step_limit,eco/rtu_eco_step_limit.sdc,$(ECO_PATCH_DIR)/patch.v)
 	python3 eco/patch_cells.py $(ECO_PATCH_DIR)/patch.v $@
 
-$(ECO_LAYOUT)/5_route.sha256: $(START_LAYOUT)/6_final.odb $(ECO_PATCH_DIR)/cells.tcl FORCE
+$(ECO_STEP_LIMIT)/5_route.sha256: $(START_LAYOUT)/6_final.odb $(ECO_PATCH_DIR)/cells.tcl FORCE
 	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $(START_LAYOUT)/6_final.odb $(START_LAYOUT)/6_final.spef $(START_LAYOUT)/scan_chains.txt \
 	    $(ECO_PATCH_DIR)/cells.tcl $(layout_common) eco/step_limit_eco.tcl; })
 
-$(ECO_LAYOUT)/5_route.odb: $(ECO_LAYOUT)/5_route.sha256
-	LAYOUT_DIR=$(ECO_LAYOUT) SDC=$(LAYOUT_SDC) THREADS=$(THREADS) START_DB=$(START_LAYOUT)/6_final.odb \
+$(ECO_STEP_LIMIT)/5_route.odb: $(ECO_STEP_LIMIT)/5_route.sha256
+	LAYOUT_DIR=$(ECO_STEP_LIMIT) SDC=$(LAYOUT_SDC) THREADS=$(THREADS) START_DB=$(START_LAYOUT)/6_final.odb \
 	    START_SPEF=$(START_LAYOUT)/6_final.spef START_CHAINS=$(START_LAYOUT)/scan_chains.txt PATCH_CELLS=$(ECO_PATCH_DIR)/cells.tcl \
-	    $(call pnr_run,eco/step_limit_eco.tcl,$(ECO_LAYOUT)/5_route.log)
+	    $(call pnr_run,eco/step_limit_eco.tcl,$(ECO_STEP_LIMIT)/5_route.log)
+	@grep -E '^patch:' $(ECO_STEP_LIMIT)/5_route.log
+	@grep -E 'Number of violations' $(ECO_STEP_LIMIT)/5_route.log | tail -1
+
+eco-patch: $(ECO_STEP_LIMIT)/5_route.odb
+
+# The reserved-track stage keeps release 1.3's margin of 20.4 ps in both releases. Release 1.2's own
+# paths sit at its 21 ps, and sizing a locked start cell would have to move it.
+eco-step-limit: $(ECO_STEP_LIMIT)/5_route.odb
+	ECO_SETUP_MARGIN=20.4 $(MAKE) LAYOUT_DIR=$(ECO_STEP_LIMIT) -o $(ECO_STEP_LIMIT)/5_route.odb gds
+
+$(ECO_NAN_PATCH)/patch.sha256: FORCE
+	$(call write_stamp,{ echo "$(synth_version)"; sha256sum eco/rtu_eco_setup_nan.sv eco/rtu_eco_setup_nan.sdc tools/synth_patch.tcl eco/patch_cells.py; })
+
+$(ECO_NAN_PATCH)/cells.tcl: $(ECO_NAN_PATCH)/patch.sha256
+	$(call patch_synth_run,eco/rtu_eco_setup_nan.sv,rtu_eco_setup_nan,eco/rtu_eco_setup_nan.sdc,$(ECO_NAN_PATCH)/patch.v)
+	python3 eco/patch_cells.py $(ECO_NAN_PATCH)/patch.v $@
+
+# Release 1.3's final database is made by the call above, so the stamp reads it as a plain file.
+$(ECO_LAYOUT)/5_route.sha256: $(ECO_NAN_PATCH)/cells.tcl FORCE
+	$(call write_stamp,{ echo "$(pnr_version)"; sha256sum $(ECO_STEP_LIMIT)/6_final.odb $(ECO_STEP_LIMIT)/6_final.spef $(ECO_STEP_LIMIT)/scan_chains.txt \
+	    $(ECO_NAN_PATCH)/cells.tcl $(layout_common) eco/setup_nan_eco.tcl; })
+
+$(ECO_LAYOUT)/5_route.odb: $(ECO_LAYOUT)/5_route.sha256
+	LAYOUT_DIR=$(ECO_LAYOUT) SDC=$(LAYOUT_SDC) THREADS=$(THREADS) START_DB=$(ECO_STEP_LIMIT)/6_final.odb \
+	    START_SPEF=$(ECO_STEP_LIMIT)/6_final.spef START_CHAINS=$(ECO_STEP_LIMIT)/scan_chains.txt PATCH_CELLS=$(ECO_NAN_PATCH)/cells.tcl \
+	    $(call pnr_run,eco/setup_nan_eco.tcl,$(ECO_LAYOUT)/5_route.log)
 	@grep -E '^patch:' $(ECO_LAYOUT)/5_route.log
 	@grep -E 'Number of violations' $(ECO_LAYOUT)/5_route.log | tail -1
 
-eco-patch: $(ECO_LAYOUT)/5_route.odb
+eco-nan-patch:
+	$(MAKE) eco-step-limit
+	$(MAKE) $(ECO_LAYOUT)/5_route.odb
 
-# The reserved-track stage keeps release 1.3's margin of 20.4 ps. Release 1.2's own paths sit at its
-# 21 ps, and sizing a locked start cell would have to move it.
-eco-layout: $(ECO_LAYOUT)/5_route.odb
+eco-layout: eco-nan-patch
 	ECO_SETUP_MARGIN=20.4 $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/5_route.odb gds
 
 # paths through the new logic on the final database
@@ -91,10 +122,10 @@ eco-handoff: eco-layout
 	$(eco_make) HANDOFF_DIR=$(ECO_DIR)/handoff MODEL_DIR=$(ECO_DIR)/model_check handoff handoff-check-bad \
 	    handoff-model-check handoff-model-check-bad
 
-# map of the ECO's cells, the picture in doc/images
+# map of the step-limit ECO's cells, the picture in doc/images
 .PHONY: eco-map
-eco-map: eco-layout
-	python3 eco/eco_map.py $(ECO_LAYOUT)/6_final.def $(START_LAYOUT)/6_final.def $(ECO_LAYOUT)/eco_changes.txt \
+eco-map: eco-step-limit
+	python3 eco/eco_map.py $(ECO_STEP_LIMIT)/6_final.def $(START_LAYOUT)/6_final.def $(ECO_STEP_LIMIT)/eco_changes.txt \
 	    $(ECO_DIR)/eco_map.mvg $(platform_dir)/lef/fakeram_256x64.lef $(platform_dir)/lef/fakeram7_64x256.lef
 	convert -size 560x470 xc:white -draw "$$(cat $(ECO_DIR)/eco_map.mvg)" -colors 64 doc/images/rtu_eco_map.png
 
@@ -104,7 +135,7 @@ eco-map: eco-layout
 eco_make = $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) RESERVED_DIR=$(ECO_DIR)/r15 -o $(ECO_LAYOUT)/5_route.odb
 ECO_SIGNOFF_ARGS ?=
 
-.PHONY: eco-xcheck eco-checks eco-signoff
+.PHONY: eco-xcheck eco-checks eco-signoff eco-equiv eco-equiv-bad
 
 # The bench data of the copy are its own generated cases, so they come first.
 $(ECO_DIR)/design.json: $(ECO_SRC)/.patched $(ECO_DIR)/cases.done eco/design_json.py
@@ -117,8 +148,22 @@ eco-signoff-function: $(ECO_DIR)/design.json
 eco-xcheck: $(ECO_SRC)/.patched
 	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) xcheck
 
+# The routed netlist of release 1.4 against the patched RTL, with scan_en held at 0. Each ECO is a hand
+# edit of the database, so this proves both against the RTL that the bench runs.
+eco-equiv: eco-layout
+	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) EQUIV_PLACED_DB=$(realpath $(ECO_LAYOUT))/6_final.odb equiv-placed
+
+# Release 1.3's routed netlist lacks the NaN logic, so the same job must end in a difference.
+eco-equiv-bad: eco-layout
+	rm -rf $(ECO_BUILD)/equiv_placed_job
+	-$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) EQUIV_PLACED_DB=$(realpath $(ECO_STEP_LIMIT))/6_final.odb equiv-placed \
+	    > $(ECO_DIR)/equiv_bad.log 2>&1
+	test -f $(ECO_BUILD)/equiv_placed_job/job.yaml
+	$(call equiv_run_broken,$(ECO_BUILD)/equiv_placed_job)
+
 eco-checks: eco-layout
 	failed=0; \
+	$(MAKE) eco-equiv || { echo "own check failed: eco-equiv"; failed=1; }; \
 	$(eco_make) layout-check-routed || { echo "own check failed: layout-check-routed"; failed=1; }; \
 	$(eco_make) SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v SCAN_CHAIN_LIST=$(ECO_LAYOUT)/scan_chains.txt \
 	    SCAN_DIR=$(ECO_DIR)/scan scan-sim || { echo "own check failed: scan-sim"; failed=1; }; \

@@ -1,4 +1,5 @@
-# RTU release 1.3: the step limit in the configuration packet, as an ECO on release 1.2's final database
+# RTU release 1.4: the step limit in the configuration packet and canonical NaN ray fields at setup, as
+# ECOs on release 1.2's final database and then on release 1.3's
 include = ["signoff/rtu.limits.toml", "signoff/rtu_power.toml"]
 design = "build/eco/design.json"
 
@@ -7,18 +8,18 @@ patience = 8
 
 [files]
 synth = "build/eco/build/synth/rtu.v"
-def = "build/eco/layout/6_final.def"
-gds = "build/eco/layout/6_final.gds"
+def = "build/eco/layout_nan/6_final.def"
+gds = "build/eco/layout_nan/6_final.gds"
 
-# The ECO keeps release 1.2's ports, pins, outline, clock tree and the place of every cell that it
-# leaves in use.
+# The ECOs keep release 1.2's ports, pins, outline, clock tree and the place of every cell that they
+# leave in use.
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The constant compares of each lane's flight limit bit, which the change leaves without a load
 except = ["u_intake.limit_minus_one_q*",
     "_117192_", "_117100_", "_117010_", "_116727_", "_117184_", "_117186_", "_117191_", "_117092_", "_117094_", "_117099_", "_117002_", "_117004_", "_117009_", "_116719_", "_116721_", "_116726_", "_117183_", "_117185_", "_117190_", "_117091_", "_117093_", "_117098_", "_117001_", "_117008_", "_116718_", "_116720_", "_116725_", "_117189_", "_117187_", "_117097_", "_117095_", "_117007_", "_117005_", "_116724_", "_116722_", "_117188_", "_117096_", "_117006_", "_116723_"]
-reason = "the 12 register bits of the step limit are new sinks of the root register's clock gate; the other 39 are the constant compares (4,095 for a step, 4,096 for a pop) of the four lanes' flight limit bits, removed because the change leaves them without a load (build/eco/layout/eco_changes.txt lists each)"
+reason = "the 12 register bits of the step limit are new sinks of the root register's clock gate; the other 39 are the constant compares (4,095 for a step, 4,096 for a pop) of the four lanes' flight limit bits, removed because the change leaves them without a load (build/eco/layout/eco_changes.txt lists each); the NaN ECO adds 170 cells and removes none (build/eco/layout_nan/eco_changes.txt)"
 
 [[goal]]
 figure = "cells_moved"
