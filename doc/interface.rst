@@ -37,8 +37,10 @@ All FP32 fields are IEEE-754 binary32. Whatever enters the block as FP32 (ray
 fields, split positions, hit distances) is treated as zero of the same sign when
 its exponent field is zero, so subnormals never reach the arithmetic. Setup also
 replaces a NaN in a ray field by the canonical NaN (0x7FC00000), so the t
-fields of leaf and result words are always numbers, infinities or that NaN. The
-arithmetic itself is described in the RTU specification, section Arithmetic.
+fields of leaf and result words are always numbers, infinities or that NaN.
+Release 1.3 and earlier keep the sign and payload of a NaN tmin or tmax, so
+their leaf and result words can carry another NaN. The arithmetic itself is
+described in the RTU specification, section Arithmetic.
 
 Dispatcher packets
 ------------------

@@ -535,12 +535,33 @@ Setup and the ray store
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Setup flushes subnormal fields to zero, replaces a NaN field by the canonical
-NaN, computes the three reciprocals in ``rtu_recip`` one a cycle, and forms the
+NaN (from release 1.4; see below), computes the three reciprocals in ``rtu_recip`` one a cycle, and forms the
 ray row (origin, reciprocal direction, tmin, tmax). It writes the row into all
 ``LANES`` ray-store banks, and once every bank has taken it, asks the park port
 for a new-ray write. A ray is
 therefore ready only when every bank holds it, and no lane can read a row
 before it is written.
+
+In release 1.3 and earlier the flush only zeroes subnormals, so a NaN origin,
+tmin or tmax is stored with its own sign and payload, and a NaN tmin or tmax
+reaches the table's tmax and the t fields of leaf and result words as it came
+(0xFFC00000 where 0x7FC00000 is due). Release 1.4 mends this as an ECO on
+release 1.3's database. The patch tests each of the five flushed fields for a
+NaN (all-ones exponent, non-zero fraction) and then drives the canonical
+fraction and sign into the four entry registers. The exponent bits of a NaN
+are already all ones. The flush gates also feed the node banks' write data,
+which keeps its bits, so only the 480 entry-register inputs move to the new
+bits. The direction reaches the row only as its reciprocal, which
+``rtu_recip`` already returns canonical. The patch is 170 cells, removes
+none and moves no start cell (RTU runs, run 38). The map shows the cells of
+both ECOs on release 1.4's layout (``make eco-map``): the NaN patch in purple
+beside the five fields' flush gates, the step limit's patch logic in blue, its
+register bits in red, scan inverters and link buffers in orange, repair
+buffers in green, and the compares that release 1.3 removed as crosses.
+
+.. image:: images/rtu_eco_map.png
+   :width: 420
+   :alt: New and removed cells of releases 1.3 and 1.4
 
 A bank takes the write in a cycle in which its lane does not read it. When the
 write has waited four cycles, the ray store drops ``ray_read_allowed`` for that
@@ -992,7 +1013,10 @@ Step limit register). Its RTL, model and bench changes are patches that the
 build applies to copies of release 1.2's files, which stay as they are, so that
 the build still makes release 1.2's database from them. The layout is a
 functional ECO on that database: the outline, pins and placement of release 1.2
-are kept, and sign-off holds them to it (RTU runs, run 34).
+are kept, and sign-off holds them to it (RTU runs, run 34). Release 1.4 adds the
+NaN mend of section Setup and the ray store as a second patch and a second ECO,
+on release 1.3's final database, and its sign-off configuration replaces release
+1.3's with the same frozen table against release 1.2 (RTU runs, run 38).
 
 Verification
 ------------
@@ -1092,10 +1116,19 @@ patched RTL as well (``make eco-mutant-proofs``), with the lane's step limit a
 free input of the park-valid proof, so that proof holds at every limit; at the
 release commit the proof's scope did not yet connect the new input and the
 proof stopped on it (RTU runs, run 36). The bench's lane assertion and
-park-order check catch their faults on the patched copy (``make eco-faults``). The ECO's layout passes the floorplan, scan, reset,
-reserved-track and SLVT checks above (``make eco-checks``), and sign-off's
-configuration for release 1.3 holds it to release 1.2's final database with a
-frozen table (RTU runs, run 34).
+park-order check catch their faults on the patched copy (``make eco-faults``).
+Release 1.4's copy adds the run ``nan_fields``: ten rays with a NaN tmin or
+tmax in five encodings, on a root leaf and on a split root. It passes on the
+patched RTL and fails without the NaN patch (``make eco-bench-nan-bad``), with
+the leaf and result words that carry the NaN's own bits. Sign-off's bench is
+held to twelve runs, so ``nan_fields`` runs under make only. The ECO's layout
+passes the floorplan, scan, reset, reserved-track and SLVT checks above (``make
+eco-checks``). Because each ECO is an edit of the database, ``make eco-equiv``
+proves release 1.4's routed netlist equal to the patched RTL with ``scan_en``
+at 0, and ``make eco-equiv-bad`` shows the same proof failing on release 1.3's
+routed netlist, which lacks the NaN logic. Sign-off's configuration for release
+1.4 holds the layout to release 1.2's final database with a frozen table (RTU
+runs, runs 34 and 38).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -1121,6 +1154,11 @@ Known weaknesses
   the standard says. A tool that reads it only at the end of an attempt would
   fire these two assertions in the reset cycle.
 * The ray-store write check keeps one written bit per row, not per bank.
+* The NaN ends of the ``directed`` run are canonical NaNs, so release 1.2's
+  bench did not see that setup kept a NaN's own bits. Release 1.2's database,
+  which ``make`` still builds, keeps that fault; release 1.4 mends it, and its
+  ``nan_fields`` run runs under make only, outside sign-off's bench and gate
+  simulation, where the routed netlist's proof against the RTL stands in.
 * The scan simulation shifts with zero delays and does not test capture.
 * In release 1.3 the lane lock-step check still compares release 1.2's lane;
   the patched lane, with its new input, is covered by the bench runs only.

@@ -122,10 +122,10 @@ eco-handoff: eco-layout
 	$(eco_make) HANDOFF_DIR=$(ECO_DIR)/handoff MODEL_DIR=$(ECO_DIR)/model_check handoff handoff-check-bad \
 	    handoff-model-check handoff-model-check-bad
 
-# map of the step-limit ECO's cells, the picture in doc/images
+# map of both ECOs' cells, the picture in doc/images
 .PHONY: eco-map
-eco-map: eco-step-limit
-	python3 eco/eco_map.py $(ECO_STEP_LIMIT)/6_final.def $(START_LAYOUT)/6_final.def $(ECO_STEP_LIMIT)/eco_changes.txt \
+eco-map: eco-layout
+	python3 eco/eco_map.py $(ECO_LAYOUT)/6_final.def $(START_LAYOUT)/6_final.def $(ECO_STEP_LIMIT)/eco_changes.txt \
 	    $(ECO_DIR)/eco_map.mvg $(platform_dir)/lef/fakeram_256x64.lef $(platform_dir)/lef/fakeram7_64x256.lef
 	convert -size 560x470 xc:white -draw "$$(cat $(ECO_DIR)/eco_map.mvg)" -colors 64 doc/images/rtu_eco_map.png
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Map of the step-limit ECO: the die, the macros, the new cells by kind and the removed compares.
+"""Map of the ECOs: the die, the macros, the new cells by kind and the removed compares.
 
-Reads the ECO's final DEF, the start DEF, the ECO's change list and the macros' LEF, and writes an
-ImageMagick draw file, which eco.mk turns into a PNG. Patch logic is blue, register bits red, scan
-inverters and link buffers orange, repair buffers green, and a removed compare is a black cross.
+Reads the last ECO's final DEF, release 1.2's DEF, the step-limit ECO's change list and the macros'
+LEF, and writes an ImageMagick draw file, which eco.mk turns into a PNG. Step-limit patch logic is blue,
+register bits red, scan inverters and link buffers orange, repair buffers green, NaN patch logic
+purple, and a removed compare is a black cross.
 """
 
 import re
@@ -71,7 +72,7 @@ for name, (master, x, y) in final_cells.items():
         draw.append(f"rectangle {left:.1f},{top:.1f} {right:.1f},{bottom:.1f}")
 
 kinds = [("step_limit_scan", "orange"), ("u_intake.limit_minus_one_q", "red"), ("step_limit_", "blue"),
-         ("hold", "green"), ("load_slew", "green")]
+         ("setup_nan_", "purple"), ("hold", "green"), ("load_slew", "green")]
 drawn = 0
 for name in final_cells:
     color = next((c for prefix, c in kinds if name.replace("\\", "").startswith(prefix)), None)
