@@ -208,6 +208,14 @@ foreach field $fields {
         set canonical [new_net setup_nan_${index}_$bit]
         incr moved [move_entries $source $canonical $flops]
         set edge($output) $canonical
+        set sum_flop_x 0
+        set sum_flop_y 0
+        foreach flop $flops {
+            lassign [center $flop] x y
+            incr sum_flop_x $x
+            incr sum_flop_y $y
+        }
+        set output_anchor($output) [list [expr {$sum_flop_x / 4}] [expr {$sum_flop_y / 4}]]
 
         # every entry register now takes the new bit
         foreach flop $flops {
@@ -250,8 +258,10 @@ foreach entry [split $patch_text \n] {
 puts "patch: $cell_count logic cells added"
 
 # placement
-# A patch cell starts at the middle of its field's flush gates, which it reads from, and the detailed
-# placer moves it to a free site with every start cell locked.
+# A cell that drives a canonical bit starts at the middle of its four entry registers, and every other
+# patch cell at the middle of its field's flush gates, which it reads from. The detailed placer then
+# moves them to free sites with every start cell locked. Five tight clusters at the flush gates crowded
+# global route there (RTU runs, run 38).
 proc field_of {name} {
     foreach {pin net_name} $::patch_pins($name) {
         if {[regexp {^(?:value|fraction)_([0-9])} $net_name -> index] || [regexp {^sign\[([0-9])\]} $net_name -> index]} {
@@ -299,9 +309,14 @@ while {[llength $unplaced] > 0} {
     set unplaced $left
 }
 foreach inst $added {
-    set index $field_index([$inst getName])
-    dict set located [$inst getName] $anchor($index)
-    lassign $anchor($index) x y
+    set where $anchor($field_index([$inst getName]))
+    foreach {pin net_name} $patch_pins([$inst getName]) {
+        if {[info exists output_anchor($net_name)]} {
+            set where $output_anchor($net_name)
+        }
+    }
+    dict set located [$inst getName] $where
+    lassign $where x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
