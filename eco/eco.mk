@@ -77,8 +77,8 @@ $(ECO_STEP_LIMIT)/5_route.odb: $(ECO_STEP_LIMIT)/5_route.sha256
 
 eco-patch: $(ECO_STEP_LIMIT)/5_route.odb
 
-# The reserved-track stage keeps release 1.3's margin of 20.4 ps in both releases. Release 1.2's own
-# paths sit at its 21 ps, and sizing a locked start cell would have to move it.
+# The reserved-track stage keeps release 1.3's margin of 20.4 ps. Release 1.2's own paths sit at its
+# 21 ps, and sizing a locked start cell would have to move it.
 eco-step-limit: $(ECO_STEP_LIMIT)/5_route.odb
 	ECO_SETUP_MARGIN=20.4 $(MAKE) LAYOUT_DIR=$(ECO_STEP_LIMIT) -o $(ECO_STEP_LIMIT)/5_route.odb gds
 
@@ -105,8 +105,11 @@ eco-nan-patch:
 	$(MAKE) eco-step-limit
 	$(MAKE) $(ECO_LAYOUT)/5_route.odb
 
+# With the NaN cells in, the stage reads release 1.2's path from lane 0's park read pointer to a slot's
+# tmax clock gate at 20.4 ps, just under that margin, and would size a locked start cell. Release 1.4
+# therefore holds it at 20.0 ps.
 eco-layout: eco-nan-patch
-	ECO_SETUP_MARGIN=20.4 $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/5_route.odb gds
+	ECO_SETUP_MARGIN=20.0 $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/5_route.odb gds
 
 # paths through the new logic on the final database
 .PHONY: eco-report
