@@ -7,13 +7,13 @@ rtu,cell_area_um2,20002.2
 rtu,core_area_um2,58439.4
 rtu,die_area_um2,60562.9
 rtu,excepted_endpoints,0
-rtu,exceptions,2
-rtu,hold_slack_ns,0.011728
+rtu,exceptions,1
+rtu,hold_slack_ns,0.00963
 rtu,period_ns,1
 rtu,power_mw,69.3639
 rtu,setup_slack_ns,0.040289
 rtu,synth_cells,85908
-rtu,timed_endpoints,135938
+rtu,timed_endpoints,169344
 rtu,wire_length_um,1.08871e+06
 rtu_eco,bench_cycles,27099
 rtu_eco,bench_hit_writes_per_cycle,0.507
