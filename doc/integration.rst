@@ -22,7 +22,13 @@ database (section Step limit). Its outline, pins, clock tree and the place of
 every cell it keeps are release 1.2's, and its own figures are in its runs
 (RTU runs, run 34 for the ECO, run 36 for its release sign-off and run 37 for
 its hand-off views): setup at SS +39.6 ps and hold at FF +11.6 ps at sign-off,
-the same IR drop, and 100,100 placed cells.
+the same IR drop, and 100,100 placed cells. Release 1.4 makes every NaN ray
+field canonical at setup, as a second ECO on release 1.3's final database, and
+times ``scan_en`` in the ``shift`` constraints (RTU runs, run 38). Its outline,
+pins, clock tree and kept cells are still release 1.2's, and a top takes its
+views as it takes release 1.3's, with the shift SDC of section Scan. Its
+figures at sign-off: setup at SS +40.0 ps, hold at FF +11.6 ps in ``func`` and
++10.0 ps in ``shift``, the same IR drop, and 100,270 placed cells.
 
 Outline and placement
 ---------------------
@@ -601,12 +607,35 @@ order of each chain, with the inversion at each flop's scan input, into
 there. In shift, ``scan_en`` is 1, ``clk`` runs at 100 MHz and each clock gate
 inside is open. The block's shift constraints give each port, ``scan_en`` and
 the scan pins included, 4 ns of the 10 ns cycle from the mean clock arrival,
-with a minimum of 0 and 10 fF on each output. The record run of release 1.2
-(run 31) met them at every corner, with at least 5.48 ns of setup slack and
-11.7 ps of hold slack, against 5.48 ns and 9.0 ps in release 1.1 (run 27).
-Inside, ``scan_en`` drives a tree of BUFx4 cells with at most 40 loads each.
+with a minimum of 0 and 10 fF on each output. ``scan_en`` is timed there as an
+input and not held at 1, because with SE held at 1 the timer passes no clock
+through the kit's clock gate and leaves every register behind it untimed.
+Inside, ``scan_en`` drives a tree of BUFx4 cells with at most 40 loads each, to
+the SE pin of every scan flop and clock gate. Its hold at FF is the least of
+the shift mode:
+
+.. list-table:: Shift mode at sign-off, run 38
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Release
+     - Setup at SS
+     - Hold at FF
+     - Hold at SS
+   * - 1.2
+     - +4,774.8 ps
+     - +9.6 ps, ``scan_en`` to the SE pin of
+       ``u_setup.u_recip.g_bank[1].sum_q[7]``
+     - +21.0 ps
+   * - 1.4
+     - +4,773.7 ps
+     - +10.0 ps, the same path
+     - +21.2 ps
+
 The hand-off SDC of the ``shift`` mode, ``rtu_shift.sdc``, holds these numbers
-as timed (see Hand-off views).
+as timed (see Hand-off views). It has no driving cell, so a timer that reads
+it alone takes ``scan_en`` with an ideal edge and reads its hold some 14 ps
+lower (+7.2 ps at SS on release 1.4) until the top's own driver is in.
 
 Hand-off views
 --------------
@@ -657,8 +686,8 @@ clock pin of one flop at the tree's mean arrival, named in the file with
 ``-reference_pin``, so each file stands without any script of ours. They have
 the loads of the budgets and no driving cell, because the top brings its own.
 ``rtu_func.sdc`` holds ``scan_en`` at 0 with a 1,000 ps clock, and
-``rtu_shift.sdc`` holds it at 1 with a 10,000 ps clock; the hand-off check
-reads both values. There is no typical Liberty.
+``rtu_shift.sdc`` has a 10,000 ps clock and times ``scan_en`` as an input; the
+hand-off check reads both. There is no typical Liberty.
 
 ``make handoff RUN=N`` ends by writing ``build/handoff/manifest.txt``. It holds
 the commit that the views were built from, with a note if the working tree had
