@@ -554,8 +554,9 @@ filled and +21.0 ps with the coupling counted twice. In release 1.1 the last
 case read +10.8 ps, on a path from lane 2's return FIFO.
 
 With the BUFx4 in front and the coupling counted twice, the port path from
-``disp_header[0]`` to the intake's ready gate reads +15.0 ps in release 1.2 and
-+15.5 ps in release 1.3, and it is then the worst setup path at SS. On the
+``disp_header[0]`` to the intake's ready gate reads +15.0 ps in release 1.2,
++15.5 ps in release 1.3 and +16.6 ps in release 1.4, with the same cells and
+data delays, and it is then the worst setup path at SS. On the
 block's own extraction it is the worst path at sign-off, at +40.3 ps. Release
 1.2's notes gave +21.1 ps from ``make reserved-timing`` and +6.6 ps from
 ``make margin-report``. Both scripts took the wrong register as the reference
@@ -599,7 +600,8 @@ patterns must allow for the alternation inside. In release 1.3 each of the 12 bi
 register joins its own chain of 328, followed by an inverter, so 58 chains hold
 328 flops and 42 hold 329, and still none inverts between ``scan_in`` and
 ``scan_out``; the ECO writes its chain order into
-``build/eco/layout/scan_chains.txt``. The clock-tree stage writes the
+``build/eco/layout/scan_chains.txt``, and release 1.4, which changes no chain,
+copies it to ``build/eco/layout_nan/scan_chains.txt``. The clock-tree stage writes the
 order of each chain, with the inversion at each flop's scan input, into
 ``build/layout/scan_chains.txt``, which is not among the hand-off views.
 

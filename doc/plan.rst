@@ -954,11 +954,15 @@ Release        Synthesized, buffers     Placed              Status
 =============  =======================  ==================  =============
 1.2            85,450                   99,966              missed
 1.3            85,812                   100,100             missed
+1.4            85,314                   100,270             missed
 =============  =======================  ==================  =============
 
 The placed count includes the scan-enable tree, 4,056 clock-tree buffers,
 3,940 hold buffers and about 5,900 repair buffers (RTU runs, runs 29 and 31 for
-release 1.2, run 34 for release 1.3). The cause is storage. Counting only the
+release 1.2, run 34 for release 1.3, run 38 for release 1.4). The placed
+counts of releases 1.3 and 1.4 are those of their ECOs on release 1.2's
+layout, and the synthesized ones those of their patched RTL. The cause is
+storage. Counting only the
 registers that the units above must hold, as synthesis keeps them:
 
 =============================================================  ===============
@@ -1167,9 +1171,10 @@ Known weaknesses
   copy's cases are not committed files.
 * The placed-netlist proof reads the kit's scan flops through a restated copy of
   their Liberty, checked by truth table against the kit's.
-* Hold at FF has 11.7 ps of margin at sign-off in release 1.2 (run 31) and
-  11.6 ps in release 1.3 (run 36), but the
-  flat timing of the top with several copies was not run.
+* Hold at FF has 9.6 ps of margin at sign-off on release 1.2's database and
+  10.0 ps on release 1.4's, on the shift mode's ``scan_en`` path, and 11.7 and
+  11.6 ps in ``func`` (RTU runs, run 38), but the flat timing of the top with
+  several copies was not run.
 * Power and IR drop rest on the SRAMs' typical-only views and the 1.2 mW per
   macro, and are estimates.
 * The hand-off Liberty's setup and hold arcs carry the block's derates, but its
