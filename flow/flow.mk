@@ -219,7 +219,8 @@ layout-check-routed-bad: $(LAYOUT_DIR)/6_final.odb
 # sign-off
 # From a clean checkout this builds every stage to the GDS, runs the project's own layout checks,
 # writes the IR feed points and then the whole sign-off of release 1.2's database. It then does the
-# same for the step-limit ECO on that database (eco/eco.mk), with its own configuration. Each
+# same for the ECOs on that database, release 1.4's on release 1.3's (eco/eco.mk), with their own
+# configuration. Each
 # sign-off takes an hour or more; with --out, give the ECO's run its own folder in ECO_SIGNOFF_ARGS.
 # The project's own checks run after the layout, and sign-off runs whatever they found; the target
 # fails at the end if any of them failed.
