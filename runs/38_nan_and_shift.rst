@@ -199,6 +199,17 @@ Mutants, all and control            96.7%, 90.0%            96.7%, 90.0%
 DRC, LVS, router                    0, pass, 0              0, pass, 0
 ==================================  ======================  ======================
 
+Release 1.4's configuration was then run once more with the release bars, in
+the same working build at commit 8c9b4ad, whose design files are those above
+(``signoff run signoff/rtu_eco.toml -j 8 --release``, 1 h 46 min)::
+
+    SIGNOFF FAIL rtu_eco (not signed off): 30 passed; failed: size
+
+Under the release bars an open row counts as a failure, so the size fails
+this call, and every other check passed, the record (18 of 18, against the
+rows just written) among them. This is not the release run: it was not made
+from a fresh clone with an empty build folder.
+
 The timed endpoints in brackets are release 1.2's and release 1.3's from
 before this change (run 36). The worst hold of both is now the shift mode's
 path from ``scan_en`` to the SE pin of ``u_setup.u_recip.g_bank[1].sum_q[7]``,
@@ -246,7 +257,8 @@ rtu_ff.lib            c8e71edcf07c37db92156658c642d467acd286b06f680023fcff2c2d6c
 Not run or not checked
 ----------------------
 
-* The release run with the release bars from a fresh clone was not made.
+* The release run from a fresh clone was not made; the release bars ran on
+  release 1.4 in the working build only.
 * ``nan_fields`` is not among sign-off's bench and gate-simulation runs.
 * The three-lane runs used a testbench copy outside the project.
 * The model check compares the ``func`` mode; the shift views are checked for
