@@ -24,11 +24,14 @@ every cell it keeps are release 1.2's, and its own figures are in its runs
 its hand-off views): setup at SS +39.6 ps and hold at FF +11.6 ps at sign-off,
 the same IR drop, and 100,100 placed cells. Release 1.4 makes every NaN ray
 field canonical at setup, as a second ECO on release 1.3's final database, and
-times ``scan_en`` in the ``shift`` constraints (RTU runs, run 38). Its outline,
-pins, clock tree and kept cells are still release 1.2's, and a top takes its
-views as it takes release 1.3's, with the shift SDC of section Scan. Its
-figures at sign-off: setup at SS +40.0 ps, hold at FF +11.6 ps in ``func`` and
-+10.0 ps in ``shift``, the same IR drop, and 100,270 placed cells.
+times ``scan_en`` in the ``shift`` constraints (RTU runs, run 38 for the ECO
+and run 39 for its release sign-off and hand-off views). Its outline, pins,
+clock tree and kept cells are still release 1.2's, and a top takes its views
+as it takes release 1.3's, with the shift SDC of section Scan. Its figures at
+sign-off: setup at SS +40.0 ps, hold at FF +11.6 ps in ``func`` and +10.0 ps
+in ``shift``, the same IR drop, and 100,270 placed cells. Its release sign-off
+failed on the size alone, so the block is not signed off (RTU specification,
+section Size).
 
 Outline and placement
 ---------------------
@@ -694,6 +697,17 @@ hand-off check reads both. There is no typical Liberty.
 ``make handoff RUN=N`` ends by writing ``build/handoff/manifest.txt``. It holds
 the commit that the views were built from, with a note if the working tree had
 local changes, the run, and the sha256 of each of the nine views.
+
+The views of release 1.4 are those of run 39. ``make eco-handoff RUN=39``
+built them at the release commit 15f5796 from ``build/eco/layout_nan/6_final``,
+in a second clone of that commit with a copy of the release clone's first build
+folders, and the manifest names 15f5796 and run 39. The ECO's final DEF there
+has the same sha256 as in the release clone. The hand-off check passed all 37
+of its checks, ``make handoff-check-bad`` refused each of its seven broken
+views, and ``make handoff-model-check`` gave MODEL PASS at SS and FF, with no
+port more than 0.01 ps above flat timing. The eight views other than the GDS
+are byte for byte those of run 38 in the working build, from which the release
+1.4 figures of these notes were read.
 
 The views of release 1.2 are those of run 33. ``make handoff RUN=33`` built
 them at the release commit 93bfa0a from the layout of the release sign-off

@@ -938,7 +938,8 @@ The planned size is about 50,000 placed cells and ten macros, and sign-off
 holds the synthesized netlist to 1.5 times that, 75,000 cells with buffers and
 ties aside. The block misses both, and the miss is listed for each release
 (``rtu:size`` and ``rtu_eco:size`` in ``signoff/pending``), so the block is not
-signed off while it stands. Synthesis maps to LVT. SLVT is used
+signed off while it stands. The release sign-off of release 1.4 failed on
+this check alone, in both configurations (RTU runs, run 39). Synthesis maps to LVT. SLVT is used
 only where timing repair needs it on critical paths, and a project script counts
 it against the cap of 28% of cells.
 

@@ -45,6 +45,7 @@ Run  Change                  Stage reached     WNS       TNS     Hold         Ov
 36   release 1.3 sign-off    sign-off, PASS    +39.6     0       +11.6        n/a           0      30,684      100,100
 37   hand-off views of 1.3   hand-off views    n/a       n/a     n/a          n/a           n/a    30,684      100,100
 38   NaN ECO, shift timed    sign-off, OPEN    +40.0     0       +10.0        9 (ECO)       0      30,699      100,270
+39   release 1.4 sign-off    sign-off, FAIL    +40.0     0       +10.0        n/a           0      30,699      100,270
 ===  ======================  ================  ========  ======  ===========  ============  =====  ==========  =======
 
 Each run has a short record of its own in this folder.
